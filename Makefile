@@ -25,7 +25,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 SIGNOFF_CONFIG := signoff/sldc_enc.toml
 
-.PHONY: synth floorplan place report image test ci cts route gds signoff model check-floorplan check-floorplan-fault clean FORCE
+.PHONY: run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(F)/1_synth.v
 floorplan: $(F)/2_4_pdn.odb
@@ -119,10 +119,67 @@ image: $(F)/3_3_place.odb
 	$(OPENROAD) flow/write_def.tcl > $(F)/logs/write_def.log
 	LAYOUT_DEF=$(F)/3_3_place.def LAYOUT_PNG=runs/placed_floorplan.png klayout -zz -r scripts/layout_image.py
 
-# Stages not written yet
-cts route gds signoff model:
-	@echo "make $@: this stage is not written yet; the flow ends at detailed placement (make place)"
-	@exit 1
+# Clock trees and repair at both corners
+$(F)/cts.stamp: $(F)/3_3_place.odb FORCE
+	$(call stamp,clock tree,$< flow/cts.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(FAST_LIB_FILES),$(filter CTS_%,$(.VARIABLES)) CLOCK_MIN_ROUTING_LAYER)
+
+$(F)/4_1_cts.odb: $(F)/cts.stamp
+	rm -f $@
+	$(OPENROAD) flow/cts.tcl | tee $(F)/logs/4_1_cts.log
+
+# Global routing and antenna repair
+$(F)/grt.stamp: $(F)/4_1_cts.odb FORCE
+	$(call stamp,global routing,$< flow/global_route.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE),ROUTE_ADJUSTMENTS ROUTE_DIODE ROUTE_ANTENNA_MARGIN)
+
+$(F)/5_1_grt.odb: $(F)/grt.stamp
+	rm -f $@
+	$(OPENROAD) flow/global_route.tcl | tee $(F)/logs/5_1_grt.log
+
+# Detailed routing
+$(F)/drt.stamp: $(F)/5_1_grt.odb FORCE
+	$(call stamp,detailed routing,$< flow/detail_route.tcl,$(filter ROUTE_%,$(.VARIABLES)))
+
+$(F)/5_2_route.odb: $(F)/drt.stamp
+	rm -f $@
+	$(OPENROAD) flow/detail_route.tcl | tee $(F)/logs/5_2_route.log
+
+# Fill, final database, DEF and netlist
+$(F)/finish.stamp: $(F)/5_2_route.odb FORCE
+	$(call stamp,finish,$< flow/finish.tcl,FINISH_FILL_CELLS RCX_RULES)
+
+$(F)/6_final.odb: $(F)/finish.stamp
+	rm -f $@
+	$(OPENROAD) flow/finish.tcl | tee $(F)/logs/6_final.log
+
+# GDS
+$(F)/gds.stamp: $(F)/6_final.odb FORCE
+	$(call stamp,stream,$< flow/stream_gds.py $(GDS_FILES),KLAYOUT_TECH GDS_ALLOW_EMPTY)
+
+$(F)/6_final.gds: $(F)/gds.stamp
+	rm -f $@
+	klayout -zz -r flow/stream_gds.py | tee $(F)/logs/6_gds.log
+
+cts: $(F)/4_1_cts.odb
+route: $(F)/5_2_route.odb
+final: $(F)/6_final.odb
+gds: $(F)/6_final.gds
+
+# Hand-off views, one corner a session
+$(F)/views.stamp: $(F)/6_final.gds flow/views.tcl FORCE
+	$(call stamp,views,$(F)/6_final.odb $(F)/6_final.gds flow/views.tcl $(SDC_FILE),RCX_RULES)
+
+$(F)/views/sldc_enc.lef: $(F)/views.stamp
+	rm -rf $(F)/views
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl | tee $(F)/logs/views_fast.log
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl | tee $(F)/logs/views_slow.log
+	cp $(F)/6_final.gds $(F)/views/sldc_enc.gds
+	cp constraints/func.sdc constraints/shift.sdc $(F)/views/
+
+views: $(F)/views/sldc_enc.lef
+
+# Sign-off of the final layout
+signoff: $(F)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sldc_enc
 
 # Own checks
 check-floorplan: $(F)/3_3_place.odb
@@ -143,3 +200,7 @@ ci: test
 
 clean:
 	rm -rf $(F)
+
+# Run one OpenROAD script in the flow's environment, for a look at a stage
+run-tcl:
+	$(OPENROAD) $(SCRIPT)

@@ -563,31 +563,34 @@ Floorplan
 ---------
 
 The die is a rectangle of 1.5:1, width to height, sized for 52% utilization counting the
-standard cells at synthesis and the eight macros. The outline is fixed from the netlist at RTL
-freeze, so the sizes below are estimates from the planned cell area.
+standard cells at synthesis and the eight macros. The outline was fixed from the netlist of the
+frozen RTL and does not follow later netlists.
 
-.. list-table:: Floorplan estimate
+.. list-table:: Frozen outline
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Derivation
+     - Value
+   * - Die
+     - 2,275.68 x 1,523.34 um, 3.467 mm\ :sup:`2`
+   * - Core
+     - 2,260.32 x 1,508.22 um (399 rows), inset 7.68 um at the west and east edges and
+       7.56 um at the north and south edges
    * - Macro area
      - 8 x 702.83 x 136.97 um = 0.770 mm\ :sup:`2`
-   * - Cell area
-     - about 0.650 mm\ :sup:`2` at synthesis
+   * - Cell area at synthesis
+     - 1.001 mm\ :sup:`2` (58,110 logic cells at depth 8, without the synthesis buffers)
    * - Core area
-     - (0.650 + 0.770) / 0.52 = 2.73 mm\ :sup:`2`
-   * - Core size
-     - height sqrt(2.73 / 1.5) = 1,350 um, width 2,020 um
+     - (1.001 + 0.770) / 0.52 = 3.406 mm\ :sup:`2`, rounded to whole sites and rows
    * - Strip row width
-     - 2 x 702.83 um + 150 um middle gap = 1,556 um, leaving west and east margins of about
-       235 um each
+     - 2 x 702.83 um + 150 um middle gap = 1,556 um, leaving west and east crossings of
+       352 um each
    * - Free height
-     - 1,350 - 4 x 137 = 802 um for band N, spine and band S
-   * - Bands and spine
-     - about 300 um for each band and 200 um for the spine, which gives about 47% local
-       density in the bands and leaves the spine room for crossing buffers
+     - 1,508 - 4 x 137 = 960 um, with 288 um for the spine (30%) and 336 um for each band
+
+The plan estimated 0.650 mm\ :sup:`2` of cells and a core of 2,020 x 1,350 um. The netlist
+is 54% larger than that estimate, and the outline grew with it at the same utilization.
 
 The macros lie in four rows of two strips, mirrored about the central horizontal spine, with
 every pin edge facing the logic that uses it.

@@ -16,6 +16,9 @@ export LEF_FILES := $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DI
 export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export SLOW_LIB_FILES := $(SLOW_LIB) $(SRAM_SLOW_LIB)
+export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_FAST_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIB)
 export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 
 # Synthesis
@@ -30,6 +33,9 @@ export FLOOR_MACRO_MASTER := $(SRAM_NAME)
 export FLOOR_SITE := CoreSite
 export FLOOR_UTILIZATION := 0.52
 export FLOOR_ASPECT := 1.5
+# Outline frozen with the RTL: the die that the frozen netlist gives at 52% and 1.5:1
+export FLOOR_DIE_WIDTH := 2275.68
+export FLOOR_DIE_HEIGHT := 1523.34
 export FLOOR_MARGIN_SITES := 16
 export FLOOR_MARGIN_ROWS := 2
 export FLOOR_SIGNAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
@@ -67,8 +73,34 @@ export PLACE_GAIN_BUFFERING ?= 1
 export PLACE_REPAIR_TNS := 100
 export PLACE_MAX_REBUFFER_CHAIN := 8
 
+# Clock tree
+# Leaves of 8 at most, because the kit's fanout limit of 8 binds clock nets too.
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 50
+export CTS_BUFFER_DISTANCE := 200
+# Clock nets route on Metal4 and Metal5, whose resistance is a third to a half of Metal2 and Metal3.
+export CLOCK_MIN_ROUTING_LAYER := Metal4
+export CTS_WIRE_LAYERS := Metal4 Metal5
+export CTS_SETUP_MARGIN := 0.0
+export CTS_HOLD_MARGIN := 0.05
+export CTS_REPAIR_TNS := 100
+
 # Routing
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_DIODE := sg13g2_antennanp
+export ROUTE_ANTENNA_MARGIN := 30
+export ROUTE_ANTENNA_ROUNDS := 3
+export ROUTE_END_ITERATION := 64
+export ROUTE_SEED := 7
+
+# Finish and stream
+export FINISH_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # Own checks
 export CHECK_UTILIZATION_TOLERANCE := 0.01

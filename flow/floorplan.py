@@ -60,6 +60,15 @@ core_width = round(core_width / site_width) * site_width
 core_height = round(core_height / row_height) * row_height
 margin_x = float(env["FLOOR_MARGIN_SITES"]) * site_width
 margin_y = float(env["FLOOR_MARGIN_ROWS"]) * row_height
+print(f"floorplan: the netlist gives a core of {core_width:.2f} x {core_height:.2f} um")
+
+# Hold the outline fixed at RTL freeze, so that later netlists keep the die
+frozen = env.get("FLOOR_DIE_WIDTH", "") and env.get("FLOOR_DIE_HEIGHT", "")
+if frozen:
+    core_width = float(env["FLOOR_DIE_WIDTH"]) - 2 * margin_x
+    core_height = float(env["FLOOR_DIE_HEIGHT"]) - 2 * margin_y
+    start = (cell_area + macro_area) / (core_width * core_height)
+    print(f"floorplan: frozen outline, start utilization {100 * start:.2f}%")
 die_width = core_width + 2 * margin_x
 die_height = core_height + 2 * margin_y
 print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um")

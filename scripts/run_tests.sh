@@ -23,8 +23,8 @@ run_test() {
   fi
 }
 
-run_test "signoff lock, design, bench and mutants" \
-  signoff run signoff/sldc_enc.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+run_test "signoff lock, design, bench, coverage and mutants" \
+  signoff run signoff/sldc_enc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 run_test "flow through placement" make place
 run_test "signoff early on the placed database" \
   signoff run signoff/sldc_enc.toml --early build/flow/3_3_place.odb --out build/signoff/ci_early

@@ -1,0 +1,21 @@
+# Fill and final database
+source flow/open.tcl
+source flow/corners.tcl
+open_corners 5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Fill the rows with plain fill cells
+# Decap cells break the Metal1 spacing rule M1.b next to routed wires, so they are left out.
+filler_placement $::env(FINISH_FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Write the final database and its DEF before any extraction
+write_db $::env(FLOW_DIR)/6_final.odb
+write_def $::env(FLOW_DIR)/6_final.def
+write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $::env(FLOW_DIR)/6_final.v
+
+# Report timing on extracted parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_stage "final, extracted with the platform's rules"

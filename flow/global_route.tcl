@@ -1,0 +1,28 @@
+# Global routing and antenna repair
+source flow/open.tcl
+source flow/corners.tcl
+open_corners 4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+free_scan_enable_for_shift
+
+# Route with the layer adjustments found at placement
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $::env(FLOW_DIR)/5_1_congestion.rpt
+
+# Protect long nets with diodes and jumpers, then route the changed nets again
+# A margin over the rule keeps the detailed route, which differs from the global one, under it.
+repair_antennas $::env(ROUTE_DIODE) -iterations 5 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+check_placement -verbose
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_stage "after global routing"
+
+# Join new cells to the supplies
+global_connect
+
+write_db $::env(FLOW_DIR)/5_1_grt.odb
