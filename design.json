@@ -36,7 +36,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 10,
-    "plusargs": ["+test=workload", "+test=single", "+test=text", "+test=records", "+test=resets", "+test=stall", "+test=config", "+test=corners"]
+    "plusargs": ["+test=workload", "+test=single", "+test=text", "+test=records", "+test=resets", "+test=stall", "+test=config", "+test=corners", "+test=beats", "+test=wrap"]
   },
   "spec": "doc/spec.rst",
   "model": "model/sldc_model.py",

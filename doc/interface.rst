@@ -303,6 +303,10 @@ clocks running. At power-up both resets must be low together for at least that l
 accepts a transfer while the logic behind it is in reset. A host must restart at a record
 boundary after a core reset. After a formatter reset the host goes on as before.
 
+While ``rst_fmt_n`` is low, and from its release until an output offers its first transfer,
+``m{n}_axis_tvalid``, ``m{n}_axis_tkeep``, ``m{n}_axis_tuser`` and ``m{n}_axis_tlast`` are 0.
+``m{n}_axis_tdata`` is not reset and is undefined until then.
+
 Where requests meet
 -------------------
 

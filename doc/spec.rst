@@ -407,6 +407,9 @@ Hazards
   held in a skid register, never read again.
 * Slots. Reset marks, record ends and configuration writes ride as flags on a data position and
   take no slot. A file mark takes one slot. Records follow each other with no pipeline drain.
+  An empty last beat (TKEEP all zero with TLAST) also rides on the record's last data
+  position, except when it carries a reset request or follows a configuration write. It then
+  takes one slot.
 
 Throughput
 ----------
@@ -426,7 +429,8 @@ starts after the first output word and ends before the last input beat.
      - Four channels busy on incompressible data, every formatter ready
    * - ``single_bytes_per_kcycle``
      - 1,000
-     - One channel, records of 64 bytes or more with every flag, host on TREADY only
+     - One channel, records of 64 bytes or more with every flag, each ending on its last
+       data beat or on an empty last beat, host on TREADY only
 
 Each position of incompressible data needs one compare, and the two arrays give at most two
 per cycle. History writes (one word per four bytes per channel) take port B, which array 1

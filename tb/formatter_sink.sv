@@ -56,6 +56,10 @@ module formatter_sink #(
   transfer_t offered = '0;
   bit offered_valid = 1'b0;
 
+  // The formatter reset clears the output registers, and nothing loads them before the first
+  // word is offered
+  bit before_first_offer = 1'b1;
+
   function automatic transfer_t current_transfer();
     return {tlast, tuser, tkeep, tdata};
   endfunction
@@ -184,6 +188,7 @@ module formatter_sink #(
     mode = AFTER_FMT_RESET;
     record_open = 1'b0;
     offered_valid = 1'b0;
+    before_first_offer = 1'b1;
   end
 
   // Drive TREADY
@@ -200,11 +205,19 @@ module formatter_sink #(
 
   // Check the port
   always @(posedge clk) begin
+    if (!fmt_rst_n || before_first_offer) begin
+      if (tvalid !== 1'b1 && {tlast, tuser, tkeep} !== 6'd0 && (released || reset_edges > 1))
+        fail($sformatf("tlast %b tuser %b tkeep %h after the formatter reset, before any word was offered",
+                       tlast, tuser, tkeep));
+      if (tvalid === 1'b1)
+        before_first_offer = 1'b0;
+    end
     if (!fmt_rst_n) begin
       reset_edges++;
       if (tvalid === 1'b1 && (released || reset_edges > 1))
         fail("TVALID during the formatter reset");
       offered_valid = 1'b0;
+      before_first_offer = 1'b1;
     end else begin
       released = 1'b1;
       reset_edges = 0;

@@ -28,6 +28,11 @@ module host_driver (
   int idle_percent = 0;
   bit [3:0] channel_enable = 4'hF;
 
+  // While TVALID is low the bus carries well-formed CTRL writes that would flip SCHEME2_ONLY,
+  // which the block must ignore
+  bit idle_noise = 1'b1;
+  int noise_channel = 0;
+
   // Accepted traffic
   longint cycle = 0;
   int accepted_beats[4] = '{default: 0};
@@ -156,6 +161,14 @@ module host_driver (
         channel = pick_channel();
         if (pause || channel < 0 || (idle_percent > 0 && $urandom_range(99) < idle_percent)) begin
           tvalid <= 1'b0;
+          if (idle_noise) begin
+            noise_channel = (noise_channel + 1) % 4;
+            tdest <= 2'(noise_channel);
+            tuser <= 3'b001;
+            tlast <= 1'b1;
+            tkeep <= 8'hFF;
+            tdata <= {kept_ctrl[noise_channel] ^ 32'h1, 24'h0, REG_CTRL};
+          end
         end else begin
           {tdest, tuser, tlast, tkeep, tdata} <= queue[channel][0];
           tvalid <= 1'b1;

@@ -354,6 +354,30 @@ module sldc_enc_tb;
     end
   endtask
 
+  // Start a case of one channel's beats on the channels named, each of which must give that
+  // channel's words
+  task automatic start_case_moved(input string name, input int source, input bit [3:0] targets);
+    beat_list_t beats;
+    transfer_t no_words[$];
+    read_case(name);
+    for (int channel = 0; channel < 4; channel++)
+      if (channel != source && (channel_beats(channel).size() > 0 || case_words[channel].size() > 0))
+        fail($sformatf("case %s has traffic on channel %0d", name, channel));
+    for (int channel = 0; channel < 4; channel++) begin
+      beats.delete();
+      if (targets[channel]) begin
+        beats = channel_beats(source);
+        foreach (beats[i])
+          beats[i][77:76] = 2'(channel);
+      end
+      host.queue[channel] = beats;
+      phase_busy[channel] = beats.size() > 0;
+      host.closing_beats[channel] = 0;
+      host.accepted_beats[channel] = 0;
+      sink_load(channel, targets[channel] ? case_words[source] : no_words, beat_events(beats), 1'b0);
+    end
+  endtask
+
   // Queue the case that follows a reset now under way
   task automatic follow_case(input string name, input bit formatter_only);
     beat_list_t beats;
@@ -395,8 +419,10 @@ module sldc_enc_tb;
   // Wait until every beat is sent and every expected word has arrived
   task automatic finish_case(input string label, input int timeout_cycles);
     longint start;
+    int start_errors;
     bit complete;
     start = core_cycle;
+    start_errors = errors + sink_errors();
     forever begin
       @(negedge clk_core);
       complete = host.idle();
@@ -404,6 +430,13 @@ module sldc_enc_tb;
         complete &= sink_done(channel);
       if (complete)
         break;
+
+      // Stop at the first mismatch, since a wrong word stalls the rest of the phase
+      if (errors + sink_errors() > start_errors) begin
+        fail($sformatf("%s stopped after a mismatch", label));
+        report_sinks();
+        return;
+      end
       if (core_cycle - start > timeout_cycles) begin
         fail($sformatf("%s not finished after %0d cycles: %0d beats unsent, done %0b%0b%0b%0b",
                        label, timeout_cycles, host.pending_beats(), sink_done(3), sink_done(2),
@@ -612,24 +645,31 @@ module sldc_enc_tb;
       fail($sformatf("aggregate throughput %0d bytes per 1,000 cycles, below 1,500", rate));
   endtask
 
-  // One channel alone, then short records
+  // Each channel alone in turn, then short records
   task automatic test_single();
     longint rate;
+    longint lowest;
     host.use_space = 1'b0;
     set_all_ready(100);
-    start_case("single_long");
-    arm_window(4'hF);
-    finish_case("single_long", 60000);
-    rate = window_rate();
-    note($sformatf("%0d bytes in %0d cycles after the first output word", host.window_bytes,
-                   host.window_end_cycle - host.window_start_cycle));
-    // A file mark takes a position slot of its own, which is not counted against the data rate
-    note($sformatf("%0d bytes per 1,000 cycles with the %0d file mark slots counted", rate, host.window_file_marks));
-    rate = (host.window_bytes * 1000) /
-           (host.window_end_cycle - host.window_start_cycle - host.window_file_marks);
-    $display("FIGURE single_bytes_per_kcycle %0d", rate);
-    if (rate < 1000)
-      fail($sformatf("single-channel throughput %0d bytes per 1,000 cycles, below 1,000", rate));
+    lowest = -1;
+    for (int channel = 0; channel < 4; channel++) begin
+      start_case_moved("single_long", 1, 4'(1 << channel));
+      arm_window(4'(1 << channel));
+      finish_case($sformatf("single_long on channel %0d", channel), 60000);
+      rate = window_rate();
+      note($sformatf("%0d bytes in %0d cycles after the first output word", host.window_bytes,
+                     host.window_end_cycle - host.window_start_cycle));
+      // A file mark takes a position slot of its own, which is not counted against the data rate
+      note($sformatf("%0d bytes per 1,000 cycles with the %0d file mark slots counted", rate, host.window_file_marks));
+      rate = (host.window_bytes * 1000) /
+             (host.window_end_cycle - host.window_start_cycle - host.window_file_marks);
+      note($sformatf("channel %0d alone: %0d bytes per 1,000 cycles", channel, rate));
+      if (rate < 1000)
+        fail($sformatf("channel %0d throughput %0d bytes per 1,000 cycles, below 1,000", channel, rate));
+      if (lowest < 0 || rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE single_bytes_per_kcycle %0d", lowest);
 
     apply_reset(1, 0, minimum_reset_ns(), "single_short");
     finish_case("single_short", 60000);
@@ -723,6 +763,25 @@ module sldc_enc_tb;
     host.channel_enable = 4'hF;
     host.pause_after_file_mark = 1'b0;
     finish_case("corners", 20000);
+  endtask
+
+  // Short and empty beats with the host and formatters stopping at random
+  task automatic test_beats();
+    host.use_space = 1'b1;
+    host.idle_percent = 15;
+    set_all_ready(60);
+    stop_pulses = 1'b1;
+    start_case("beats");
+    finish_case("beats", 100000);
+    stop_pulses = 1'b0;
+  endtask
+
+  // Positions past 2^16 on every channel
+  task automatic test_wrap();
+    host.use_space = 1'b1;
+    set_all_ready(100);
+    start_case_moved("wrap", 0, 4'hF);
+    finish_case("wrap", 400000);
   endtask
 
   // One formatter stalled while the others stream
@@ -861,8 +920,13 @@ module sldc_enc_tb;
       reset_trial(2, 0, offset, 1'b1, "reset_c");
     for (int offset = 0; offset < 6; offset++)
       reset_trial(3, offset % 3, 2 * offset, 1'b1, "reset_a");
-
     finish_case("last reset case", 100000);
+
+    // Reset the formatters with the host idle, after every output has sent its TLAST word
+    trial++;
+    note($sformatf("trial %0d: formatter reset with every channel idle", trial));
+    apply_reset(2, 0, minimum_reset_ns(), "reset_c");
+    finish_case("reset_c after the idle formatter reset", 100000);
   endtask
 
 
@@ -882,7 +946,7 @@ module sldc_enc_tb;
     int total;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    watchdog_ns = (test_name == "resets") ? 2_000_000.0 : 1_000_000.0;
+    watchdog_ns = (test_name == "resets" || test_name == "wrap") ? 2_000_000.0 : 1_000_000.0;
     note($sformatf("clk_core %0.2f ns, clk_fmt %0.2f ns", core_period, FMT_PERIOD));
     power_up();
 
@@ -895,6 +959,8 @@ module sldc_enc_tb;
       "stall": test_stall();
       "config": test_config();
       "corners": test_corners();
+      "beats": test_beats();
+      "wrap": test_wrap();
       default: fail({"unknown test ", test_name});
     endcase
 

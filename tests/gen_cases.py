@@ -53,9 +53,9 @@ class Case:
         tdata = int.from_bytes(bytes(payload) + bytes(8 - len(payload)), "little")
         self.beat(tdest, TUSER_RESET if reset else 0, int(last), tkeep, tdata)
 
-    def record(self, tdest, payload, reset=False, split=None, between=None):
+    def record(self, tdest, payload, reset=False, split=None, between=None, empty_end=False):
         """Sends a record in beats of 8 bytes, or of the sizes split gives; between(index)
-        may add beats after beat index."""
+        may add beats after beat index, and empty_end ends the record with an empty beat."""
         sizes = list(split) if split else []
         offset = 0
         index = 0
@@ -64,12 +64,12 @@ class Case:
             size = min(size, 8, len(payload) - offset)
             chunk = payload[offset:offset + size]
             offset += size
-            self.data(tdest, chunk, last=offset >= len(payload), reset=reset and index == 0)
+            self.data(tdest, chunk, last=offset >= len(payload) and not empty_end, reset=reset and index == 0)
             if between and offset < len(payload):
                 between(index)
             index += 1
-        if not payload:
-            self.beat(tdest, TUSER_RESET if reset else 0, 1, 0, 0)
+        if not payload or empty_end:
+            self.beat(tdest, TUSER_RESET if reset and not payload else 0, 1, 0, 0)
 
     def file_mark(self, tdest):
         self.beat(tdest, TUSER_FILE_MARK, 1, 0, 0)
@@ -96,6 +96,13 @@ def text_bytes(generator, length):
     return bytes(out[:length])
 
 
+def bucket(first, second, third):
+    """Bucket index of a hashed position."""
+    def rotate(value, amount):
+        return ((value << amount) | (value >> (8 - amount))) & 0xFF
+    return first ^ rotate(second, 3) ^ rotate(third, 6)
+
+
 def interleave(generator, queues):
     """Mixes per-channel beat lists into one file, keeping each channel's order."""
     merged = []
@@ -120,7 +127,7 @@ def case_workload():
 
 def case_single_long():
     generator = random.Random(102)
-    case = Case("single_long", "channel 1 alone, records of 64 bytes or more with every flag")
+    case = Case("single_long", "channel 1 alone, records of 64 bytes or more with every flag and either kind of end")
     for record in range(40):
         length = 8 * generator.randrange(8, 33)
         payload = random_bytes(generator, length)
@@ -130,7 +137,7 @@ def case_single_long():
         middle = None
         if record % 4 == 2:
             middle = lambda index: case.config(1, ADDRESS_CTRL, CTRL_RESET_VALUE) if index == 3 else None
-        case.record(1, payload, reset=reset, between=middle)
+        case.record(1, payload, reset=reset, between=middle, empty_end=record % 5 == 3)
         if record % 16 == 7:
             case.file_mark(1)
         if record % 10 == 5:
@@ -431,6 +438,82 @@ def case_corners():
     return case
 
 
+def case_beats():
+    generator = random.Random(110)
+    case = Case("beats", "short and empty beats, record ends and file marks behind the host's next beats")
+    queues = []
+    for channel in range(4):
+        part = Case("beats", "")
+
+        # Every record length from 1 to 12, with the first beat cut at every point
+        for length in range(1, 13):
+            for first in range(1, min(length, 8) + 1):
+                payload = text_bytes(generator, length) if (length + first) % 2 else random_bytes(generator, length)
+                part.record(channel, payload, split=[first] + [generator.randrange(1, 9) for _ in range(2)])
+                if first % 3 == 0:
+                    part.file_mark(channel)
+
+        # Records in beats of one byte, each behind a file mark
+        for length in range(1, 11):
+            part.file_mark(channel)
+            part.record(channel, text_bytes(generator, length), split=[1] * length)
+
+        # A file mark between records whose next beat is short
+        for first in range(1, 7):
+            part.record(channel, random_bytes(generator, generator.randrange(1, 20)))
+            part.file_mark(channel)
+            part.record(channel, text_bytes(generator, 30), split=[first, 1, 2, 8])
+
+        # Empty last beats: alone, with a reset request, and after every length of tail
+        for length in range(0, 12):
+            part.record(channel, text_bytes(generator, length), split=[generator.randrange(1, 9) for _ in range(3)])
+            if length:
+                part.data(channel, b"", last=True, reset=length % 4 == 3)
+            if length % 3 == 1:
+                part.record(channel, b"")
+                part.file_mark(channel)
+        part.record(channel, b"", reset=True)
+        part.record(channel, b"")
+        part.file_mark(channel)
+        queues.append(part.lines[2:])
+    case.add_lines(interleave(generator, queues))
+    return case
+
+
+def case_wrap():
+    """Positions wrap at 2**16 inside a record, with candidates at the window's edge on both
+    sides of the wrap. The bench sends these beats on every channel."""
+    generator = random.Random(111)
+    case = Case("wrap", "channel 0 past 65,536 positions, candidates at distances 1,008 and 1,009 or 1,010")
+    filler = 0x20
+    total = 65536 + 1024
+    reset_position = 32768
+
+    # First and second place of each string and its distance; the last two pairs straddle
+    # the wrap, with the first place on a word boundary
+    pairs = [(40000, 1008), (42000, 1009), (65536 + 302 - 1010, 1010), (65536 + 700 - 1008, 1008)]
+    while True:
+        data = bytearray([filler]) * total
+        strings = [random_bytes(generator, 16) for _ in pairs]
+        for (start, distance), string in zip(pairs, strings):
+            data[start:start + 16] = string
+            data[start + distance:start + distance + 16] = string
+        hashes = [bucket(*data[index:index + 3]) for index in range(total - 2)]
+
+        # The second place must find the first one: no position between them takes its bucket
+        if all(hashes[start] not in hashes[start + 1:start + distance] for start, distance in pairs):
+            break
+
+    # Send records of 8,192 bytes and one across the wrap. The reset mark keeps P - R above
+    # 1,008 after the wrap, so the window guard alone decides the far candidates there.
+    case.comment(f"reset mark at position {reset_position}, wrap at 65536")
+    bounds = [0, 8192, 16384, 24576, 32768, 40960, 49152, total]
+    for start, end in zip(bounds, bounds[1:]):
+        case.record(0, bytes(data[start:end]), reset=start == reset_position)
+    case.file_mark(0)
+    return case
+
+
 # Output
 
 def run_model(directory):
@@ -493,6 +576,8 @@ def main():
         case_stall(),
         case_config(),
         case_corners(),
+        case_beats(),
+        case_wrap(),
     ]
     if os.path.isdir(SCRATCH):
         shutil.rmtree(SCRATCH)
