@@ -129,7 +129,7 @@ $(F)/4_1_cts.odb: $(F)/cts.stamp
 
 # Global routing and antenna repair
 $(F)/grt.stamp: $(F)/4_1_cts.odb FORCE
-	$(call stamp,global routing,$< flow/global_route.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE),ROUTE_ADJUSTMENTS ROUTE_DIODE ROUTE_ANTENNA_MARGIN)
+	$(call stamp,global routing,$< flow/global_route.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE),ROUTE_ADJUSTMENTS ROUTE_DIODE ROUTE_ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_REPAIR_TNS)
 
 $(F)/5_1_grt.odb: $(F)/grt.stamp
 	rm -f $@
@@ -200,6 +200,36 @@ ci: test
 
 clean:
 	rm -rf $(F)
+
+# Scan shift and four-state simulations
+SIM_DIR ?= build/sim
+
+.PHONY: check-scan-shift check-scan-shift-fault check-four-state check-four-state-fault
+
+# Shift a pattern through every chain of the final netlist, in Verilator and in Icarus
+check-scan-shift: $(F)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/scan_shift_sim.py $(F)/6_final.odb --four-state --out $(SIM_DIR)/scan_shift
+
+# Show the scan shift check failing on a netlist copy with two scan inputs of one chain swapped
+check-scan-shift-fault: $(F)/6_final.odb
+	@mkdir -p $(SIM_DIR)
+	@set -o pipefail; if $(OPENROAD_PYTHON) scripts/scan_shift_sim.py $(F)/6_final.odb --fault --out $(SIM_DIR)/scan_shift_fault | tee $(SIM_DIR)/scan_shift_fault.log; then \
+	  echo "check-scan-shift-fault: the check passed a netlist with two scan inputs swapped"; exit 1; fi
+	@grep -q "of 8 chains failed the shift" $(SIM_DIR)/scan_shift_fault.log
+	@echo "check-scan-shift-fault: the check failed on the swapped scan inputs, as it must"
+
+# Check that no control output is unknown after reset, on the RTL and the synthesized netlist
+check-four-state: $(F)/1_synth.v
+	bash scripts/four_state_sim.sh --out $(SIM_DIR)/four_state_rtl
+	bash scripts/four_state_sim.sh --netlist $(F)/1_synth.v --out $(SIM_DIR)/four_state_synth
+
+# Show the four-state check failing on a copy of the RTL whose TREADY register has no reset
+check-four-state-fault:
+	@mkdir -p $(SIM_DIR)
+	@set -o pipefail; if bash scripts/four_state_sim.sh --fault --out $(SIM_DIR)/four_state_fault | tee $(SIM_DIR)/four_state_fault.log; then \
+	  echo "check-four-state-fault: the check passed the RTL without the TREADY reset"; exit 1; fi
+	@grep -q "s_axis_tready is unknown" $(SIM_DIR)/four_state_fault.log
+	@echo "check-four-state-fault: the check failed on the RTL without the TREADY reset, as it must"
 
 # Run one OpenROAD script in the flow's environment, for a look at a stage
 run-tcl:

@@ -89,6 +89,9 @@ export CTS_REPAIR_TNS := 100
 
 # Routing
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_SETUP_MARGIN := 0.0
+export ROUTE_HOLD_MARGIN := 0.05
+export ROUTE_REPAIR_TNS := 100
 export ROUTE_DIODE := sg13g2_antennanp
 export ROUTE_ANTENNA_MARGIN := 30
 export ROUTE_ANTENNA_ROUNDS := 3

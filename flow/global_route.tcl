@@ -12,6 +12,23 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(FLOW_DIR)/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage "after global routing"
+
+# Repair slew and capacitance on the routed lengths
+# Routes around the strips come out longer than the placement's estimate, so long nets are buffered again here.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_design.rpt
+
+# Repair setup at the slow corner and hold at the fast corner on the global routes
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_timing.rpt
 
 # Protect long nets with diodes and jumpers, then route the changed nets again
 # A margin over the rule keeps the detailed route, which differs from the global one, under it.
@@ -20,7 +37,7 @@ check_placement -verbose
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
-report_stage "after global routing"
+report_stage "after repair and antennas"
 
 # Join new cells to the supplies
 global_connect

@@ -11,4 +11,4 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 10,full RTL depth 8 (56582 logic cells),placed,0.020,0.0,0.732,-0.651,0,not routed,2143040,05_ci_run.rst,make test from a clean copy of the work tree
 11,full RTL depth 8 (56646 logic cells),placed,0.071,0.0,0.062,-0.641,0,not routed,2147696,05_ci_run.rst,make place in the work tree
 12,full RTL depth 8 (58110 logic cells),placed,-0.098,-0.142,0.277,-0.651,0,not routed,2165227,05_ci_run.rst,newer RTL; the picture in runs/placed_floorplan.png is this run
-11,committed RTL of 6a72816 depth 8 (58110 logic cells),placed,-0.098,-0.1,0.277,-0.651,not reported,not routed,2165227,README.md,placed in a separate build folder on 4 threads; 4 failing endpoints in lookahead head registers
+13,committed RTL of 6a72816 depth 8 (58110 logic cells),placed,-0.098,-0.1,0.277,-0.651,not reported,not routed,2165227,README.md,placed in a separate build folder on 4 threads; 4 failing endpoints in lookahead head registers
