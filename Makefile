@@ -25,7 +25,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 SIGNOFF_CONFIG := signoff/sldc_enc.toml
 
-.PHONY: run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
+.PHONY: own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(F)/1_synth.v
 floorplan: $(F)/2_4_pdn.odb
@@ -178,8 +178,9 @@ $(F)/views/sldc_enc.lef: $(F)/views.stamp
 views: $(F)/views/sldc_enc.lef
 
 # Sign-off of the final layout
-signoff: $(F)/6_final.gds
+signoff: $(F)/6_final.gds $(F)/views/sldc_enc.lef
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sldc_enc
+	$(MAKE) own-checks
 
 # Own checks
 check-floorplan: $(F)/3_3_place.odb
@@ -230,6 +231,67 @@ check-four-state-fault:
 	  echo "check-four-state-fault: the check passed the RTL without the TREADY reset"; exit 1; fi
 	@grep -q "s_axis_tready is unknown" $(SIM_DIR)/four_state_fault.log
 	@echo "check-four-state-fault: the check failed on the RTL without the TREADY reset, as it must"
+
+# Own timing and outline checks, on the final database unless TIMING_DB names another
+TIMING_DB ?= $(F)/6_final.odb
+TIMING_RUN = TIMING_WORK_DIR=$(F)/timing $(OPENROAD)
+
+.PHONY: check-insertion check-insertion-fault check-kit-margin check-kit-margin-fault \
+  check-cap-timing check-cap-timing-fault check-outline check-outline-fault
+
+# Clock insertion delay to every sink, SRAM clock pins included, against 2.7 ns
+check-insertion: $(TIMING_DB)
+	DATABASE=$(TIMING_DB) $(TIMING_RUN) scripts/insertion_delay.tcl | tee $(F)/logs/check_insertion.log
+
+# Show the insertion check failing on the placed database, which has no clock tree
+check-insertion-fault: $(F)/3_3_place.odb
+	@if DATABASE=$(F)/3_3_place.odb $(TIMING_RUN) scripts/insertion_delay.tcl > $(F)/logs/check_insertion_fault.log; then \
+	  echo "check-insertion-fault: the check passed a database without a clock tree"; exit 1; fi
+	@grep "FAIL clk_core has no clock tree" $(F)/logs/check_insertion_fault.log
+	@echo "check-insertion-fault: the check failed on the placed database, as it must"
+
+# Setup slack kept for the kit update: 0.15 ns per XOR2, XNOR2 or MUX4 cell plus 5% of the Metal2 to Metal5 wire delay
+check-kit-margin: $(TIMING_DB)
+	DATABASE=$(TIMING_DB) $(TIMING_RUN) scripts/kit_margin.tcl | tee $(F)/logs/check_kit_margin.log
+
+# Show the margin check failing when each banned cell asks for 2 ns
+check-kit-margin-fault: $(TIMING_DB)
+	@if KIT_CELL_MARGIN_NS=2.0 DATABASE=$(TIMING_DB) $(TIMING_RUN) scripts/kit_margin.tcl > $(F)/logs/check_kit_margin_fault.log; then \
+	  echo "check-kit-margin-fault: the check passed a margin of 2 ns per banned cell"; exit 1; fi
+	@grep "kit_margin: FAIL .* short of the margin" $(F)/logs/check_kit_margin_fault.log
+	@echo "check-kit-margin-fault: the check failed with 2 ns per banned cell, as it must"
+
+# Setup and hold before and after the kit update's 10% on Metal2 to Metal5 capacitance, a report that fails only when it cannot run
+check-cap-timing: $(TIMING_DB)
+	DATABASE=$(TIMING_DB) $(TIMING_RUN) scripts/cap_timing.tcl | tee $(F)/logs/check_cap_timing.log
+
+# Show the report failing when its database is missing
+check-cap-timing-fault:
+	@mkdir -p $(F)/logs
+	@if DATABASE=$(F)/missing.odb $(TIMING_RUN) scripts/cap_timing.tcl > $(F)/logs/check_cap_timing_fault.log; then \
+	  echo "check-cap-timing-fault: the report passed without a database"; exit 1; fi
+	@grep "cap_timing: FAIL no database" $(F)/logs/check_cap_timing_fault.log
+	@echo "check-cap-timing-fault: the report failed without a database, as it must"
+
+# Outline, utilization, pin sides and routing layers of the final database
+check-outline: $(TIMING_DB)
+	$(OPENROAD_PYTHON) scripts/outline_check.py $(TIMING_DB) | tee $(F)/logs/check_outline.log
+
+# Show the outline check failing on a copy with a formatter pin on the west edge, and on a turned outline
+check-outline-fault: $(TIMING_DB)
+	$(OPENROAD_PYTHON) scripts/move_pin.py $(TIMING_DB) $(F)/moved_pin.odb --port m0_axis_tvalid
+	@if $(OPENROAD_PYTHON) scripts/outline_check.py $(F)/moved_pin.odb > $(F)/logs/check_outline_fault.log; then \
+	  echo "check-outline-fault: the check passed a formatter pin on the west edge"; exit 1; fi
+	@grep "FAIL m0_axis_tvalid is on the west edge" $(F)/logs/check_outline_fault.log
+	@if $(OPENROAD_PYTHON) scripts/outline_check.py --die $(FLOOR_DIE_HEIGHT) $(FLOOR_DIE_WIDTH) $(TIMING_DB) > $(F)/logs/check_outline_fault.log; then \
+	  echo "check-outline-fault: the check passed a turned outline"; exit 1; fi
+	@grep "FAIL die .* is not the frozen outline" $(F)/logs/check_outline_fault.log
+	@echo "check-outline-fault: the check failed on the moved pin and on the turned outline, as it must"
+
+# Own checks of the final layout, and their failures on bad inputs
+own-checks: check-scan-shift check-four-state check-insertion check-kit-margin check-cap-timing check-outline
+own-checks-fault: check-scan-shift-fault check-four-state-fault check-insertion-fault check-kit-margin-fault \
+  check-cap-timing-fault check-outline-fault check-floorplan-fault
 
 # Run one OpenROAD script in the flow's environment, for a look at a stage
 run-tcl:

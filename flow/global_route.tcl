@@ -23,12 +23,22 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_design.rpt
 
 # Repair setup at the slow corner and hold at the fast corner on the global routes
+# Buffers are not removed here, because unbuffering a long band-to-hub wire leaves it beyond the slew limit.
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_timing.rpt
+
+# Repair again the nets that legalization stretched
+# Setup repair can leave slew faults behind on the routes, so slew and setup are checked once more.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_final.rpt
 
 # Protect long nets with diodes and jumpers, then route the changed nets again
 # A margin over the rule keeps the detailed route, which differs from the global one, under it.

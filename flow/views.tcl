@@ -10,9 +10,11 @@ read_db $::env(FLOW_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Extract with the platform's rules, which hold one RC corner
+# Extract with the platform's rules, which hold one RC corner, and annotate from the SPEF
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/sldc_enc_$corner.spef
+read_spef $views/sldc_enc_$corner.spef
 write_timing_model -library_name sldc_enc_$corner $views/sldc_enc_$corner.lib
 
 # Write the corner-free views once, with the slow corner
