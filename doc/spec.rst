@@ -666,10 +666,13 @@ straps, and the IR-drop analysis feeds them at both ends of every strap, where t
 upper grid lands. The block's share of the static IR-drop budget is 3% of the supply on each
 rail, from those points down to every cell and macro pin.
 
-``clk_core`` enters on the west edge and runs as a trunk along the spine, branching into the
-bands through the crossings. ``clk_fmt`` enters on the east edge and serves only the FIFO read
-sides and output registers at the east ends of the bands. Leaf clusters stay within a fanout
-of 8, and insertion delay is measured to every sink, macro clock pins included.
+``clk_core`` enters on the west edge at the spine's height and ``clk_fmt`` on the east edge.
+``clk_fmt`` serves only the FIFO read sides and output registers at the east ends of the
+bands. Each clock pin drives a ``sg13g2_buf_16`` placed beside it, which drives the root wire
+to the tree. The trees are routed on Metal4 and Metal5, with a buffer at least every 400 um
+and leaf clusters of at most 8 sinks (the kit's fanout limit). Insertion delay is at most
+2.7 ns on both clocks at the slow corner, measured from the clock pin to every sink, macro
+clock pins included, by ``make check-insertion``.
 
 Scan and clock gating
 ---------------------

@@ -79,7 +79,9 @@ export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 50
-export CTS_BUFFER_DISTANCE := 200
+# Buffers every 400 um on the upper layers keep the binary tree at 6 or 7 levels.
+export CTS_BUFFER_DISTANCE := 400
+export CTS_PIN_BUFFER_INSET := 12
 # Clock nets route on Metal4 and Metal5, whose resistance is a third to a half of Metal2 and Metal3.
 export CLOCK_MIN_ROUTING_LAYER := Metal4
 export CTS_WIRE_LAYERS := Metal4 Metal5

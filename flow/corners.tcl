@@ -40,3 +40,36 @@ proc free_scan_enable_for_shift {} {
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
+
+# Find long rebuffer chains
+# repair_timing can string dozens of rebuffer cells in series on one path, which then fails itself.
+# Remove each chain of PLACE_MAX_REBUFFER_CHAIN or more and size the path again instead.
+proc long_rebuffer_chains {limit} {
+  set removed {}
+  foreach inst [get_cells rebuffer*] {
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match rebuffer* [get_name [get_cells -of_objects $driver]]]} {
+      continue
+    }
+    set chain [list [get_name $inst]]
+    set current $inst
+    while {1} {
+      set output [get_pins -of_objects $current -filter "direction == output"]
+      set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set next [get_cells -of_objects $loads]
+      if {![string match rebuffer* [get_name $next]]} {
+        break
+      }
+      lappend chain [get_name $next]
+      set current $next
+    }
+    if {[llength $chain] >= $limit} {
+      lappend removed {*}$chain
+    }
+  }
+  return $removed
+}

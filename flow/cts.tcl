@@ -12,6 +12,21 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
+
+# Drive each clock's root wire from a strong buffer at its pin
+# The port's own driver would otherwise charge the long wire to the tree's root at the die centre.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+foreach clock {clk_core clk_fmt} {
+  set pin [[$block findBTerm $clock] getBBox]
+  set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
+  set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]
+  set inward $::env(CTS_PIN_BUFFER_INSET)
+  set x [expr {$x < [$die xMax] / 2 / $dbu ? $x + $inward : $x - $inward}]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $clock -location [list $x $y] \
+    -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin
+}
 detailed_placement
 write_db $::env(FLOW_DIR)/4_0_tree.odb
 

@@ -3,10 +3,8 @@ source flow/open.tcl
 source flow/corners.tcl
 open_corners 5_1_grt.odb
 
-# Route on Metal2 to Metal5, leaving Metal1 to the cell pins and rails
+# Route on the layers that open_corners sets, Metal2 to Metal5
 detailed_route \
-  -bottom_routing_layer $::env(FLOOR_MIN_ROUTING_LAYER) \
-  -top_routing_layer [lindex $::env(FLOOR_SIGNAL_LAYERS) end] \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -or_seed $::env(ROUTE_SEED) \
   -output_drc $::env(FLOW_DIR)/5_2_route_drc.rpt \
@@ -18,8 +16,6 @@ set rounds 0
 while {[check_antennas] && $rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
   repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
   detailed_route \
-    -bottom_routing_layer $::env(FLOOR_MIN_ROUTING_LAYER) \
-    -top_routing_layer [lindex $::env(FLOOR_SIGNAL_LAYERS) end] \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -or_seed $::env(ROUTE_SEED) \
     -output_drc $::env(FLOW_DIR)/5_2_route_drc.rpt \

@@ -40,6 +40,21 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_final.rpt
 
+# Strip long rebuffer chains, which repair on the global routes also strings, and size their paths instead
+set chained [long_rebuffer_chains $::env(PLACE_MAX_REBUFFER_CHAIN)]
+puts "global_route: [llength $chained] cells in rebuffer chains of $::env(PLACE_MAX_REBUFFER_CHAIN) or more"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_buffering -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_chains.rpt
+}
+
 # Protect long nets with diodes and jumpers, then route the changed nets again
 # A margin over the rule keeps the detailed route, which differs from the global one, under it.
 repair_antennas $::env(ROUTE_DIODE) -iterations 5 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)

@@ -12,3 +12,12 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 11,full RTL depth 8 (56646 logic cells),placed,0.071,0.0,0.062,-0.641,0,not routed,2147696,05_ci_run.rst,make place in the work tree
 12,full RTL depth 8 (58110 logic cells),placed,-0.098,-0.142,0.277,-0.651,0,not routed,2165227,05_ci_run.rst,newer RTL; the picture in runs/placed_floorplan.png is this run
 13,committed RTL of 6a72816 depth 8 (58110 logic cells),placed,-0.098,-0.1,0.277,-0.651,not reported,not routed,2165227,README.md,placed in a separate build folder on 4 threads; 4 failing endpoints in lookahead head registers
+14,frozen RTL of 6a72816 depth 8 (58110 logic cells),placed,-0.098,-0.142,0.277,-0.651,0,not routed,2165227,06_clock_tree.rst,make place with the outline frozen; same figures as run 13
+15,run 14,clock tree built; stopped before repair,,,,,,not routed,,06_clock_tree.rst,binary tree 15 to 16 levels; latency 1.34 to 3.63 ns
+16,run 14,clock tree and repair,0.008,,,0.050,,not routed,,06_clock_tree.rst,clock wires on Metal4 and Metal5 and a buffer every 200 um; repair's own figures on placement parasitics; insertion 3.604 ns
+17,run 16,global route,-3.830,-741.5,,-0.19,0,not routed,,07_global_route.rst,no repair after global routing
+18,run 16,global route,-2.050,-7.0,,0.03,0,not routed,,07_global_route.rst,repair_design and timing repair on the global routes
+19,run 16,global route; detailed route stopped,-0.180,-0.51,0.63,-0.01,0,not routed,,07_global_route.rst,buffers kept and a second repair round
+20,run 14,clock tree and repair,,,,,,not routed,,06_clock_tree.rst,buffer every 400 um and a buffer at each clock pin; insertion 2.435 ns (placement parasitics)
+21,run 20,global route,-1.510,-13.98,0.35,-0.05,0,not routed,,07_global_route.rst,one net with 35 rebuffer cells in series
+22,run 20,global route,-0.050,-0.05,,0.00,0,not routed,,07_global_route.rst,rebuffer chains of 8 or more removed after repair; went on to detailed routing
