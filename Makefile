@@ -25,7 +25,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 SIGNOFF_CONFIG := signoff/sldc_enc.toml
 
-.PHONY: own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
+.PHONY: image-final own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(F)/1_synth.v
 floorplan: $(F)/2_4_pdn.odb
@@ -163,6 +163,10 @@ cts: $(F)/4_1_cts.odb
 route: $(F)/5_2_route.odb
 final: $(F)/6_final.odb
 gds: $(F)/6_final.gds
+
+# Picture of the final layout
+image-final: $(F)/6_final.odb
+	LAYOUT_DEF=$(F)/6_final.def LAYOUT_PNG=runs/final_layout.png LAYOUT_ROUTED=1 klayout -zz -r scripts/layout_image.py
 
 # Hand-off views, one corner a session
 $(F)/views.stamp: $(F)/6_final.gds flow/views.tcl FORCE

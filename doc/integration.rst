@@ -9,7 +9,8 @@ their rules are in :doc:`interface` and the behaviour in :doc:`spec`.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/``.
+``make views`` writes the hand-off views under ``build/flow/views/``. The timing models and
+parasitics come in a slow and a fast corner.
 
 .. list-table::
    :header-rows: 1

@@ -15,6 +15,10 @@ technology.load(env["KLAYOUT_TECH"])
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in env["LEF_FILES"].split()]
 options.lefdef_config.read_lef_with_def = False
+# The technology names its layer map relative to itself, not to the DEF.
+layer_map = options.lefdef_config.map_file
+if layer_map and not os.path.isabs(layer_map):
+    options.lefdef_config.map_file = os.path.join(os.path.dirname(env["KLAYOUT_TECH"]), layer_map)
 layout = pya.Layout()
 layout.read(f"{out}/6_final.def", options)
 print(f"stream_gds: read {out}/6_final.def")

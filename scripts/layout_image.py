@@ -1,4 +1,4 @@
-# Placed floorplan picture
+# Layout picture
 import os
 
 import pya
@@ -26,6 +26,9 @@ view.set_config("text-visible", "false")
 layout = view.cellview(0).layout()
 view.clear_layers()
 colours = {"OUTLINE": 0x808080, "PLACEMENT_BLK": 0xe0c000, "Metal5": 0x3070ff, "TopMetal1": 0xff8000, "Metal3.PIN": 0xd02020}
+# Add the signal layers for a routed layout
+if os.environ.get("LAYOUT_ROUTED") == "1":
+    colours.update({"Metal2": 0x40b040, "Metal3": 0xd06060, "Metal4": 0xa060d0})
 for info in layout.layer_infos():
     node = pya.LayerPropertiesNode()
     node.source = f"{info.layer}/{info.datatype}@1"
