@@ -105,7 +105,8 @@ their ``+test`` argument.
      - serious
      - 0.15 ns of slack per banned cell plus 5% of the Metal2 to Metal5 wire delay, a 70%
        density cap, and an early ECO trial.
-     - kit-update margin report
+     - ``make check-kit-margin`` and ``make check-cap-timing`` on the routed database; the
+       ECO trial is not run yet
    * - B3
      - The latency budget held for one byte of eight, as in O6.
      - serious

@@ -20,4 +20,5 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 19,run 16,global route; detailed route stopped,-0.180,-0.51,0.63,-0.01,0,not routed,,07_global_route.rst,buffers kept and a second repair round
 20,run 14,clock tree and repair,,,,,,not routed,,06_clock_tree.rst,buffer every 400 um and a buffer at each clock pin; insertion 2.435 ns (placement parasitics)
 21,run 20,global route,-1.510,-13.98,0.35,-0.05,0,not routed,,07_global_route.rst,one net with 35 rebuffer cells in series
-22,run 20,global route,-0.050,-0.05,,0.00,0,not routed,,07_global_route.rst,rebuffer chains of 8 or more removed after repair; went on to detailed routing
+22,run 20,detailed route and GDS,-0.050,-0.05,,0.00,0,0,2349360,07_global_route.rst,global-route figures after repair with rebuffer chains removed; detailed route 38 minutes on 8 threads with no router or antenna violation (08_first_signoff.rst)
+23,run 22,full sign-off,-1.938,-117.9,0.127,-0.076,0,0,2349360,08_first_signoff.rst,signoff run --record on the routed layout; DRC 0 markers and LVS clean; setup slow and hold fast missed; clk_fmt setup from the flow's report
