@@ -102,8 +102,12 @@ The rtl check
 
 Six registers are shown to differ and the rest are unmatched. equiv, which compares the final
 netlist with the synthesized one, passes, and every bench run passes on both netlists, so the
-difference lies between the RTL as the check reads it and the synthesized netlist. It was not
-diagnosed in this run.
+difference lies between the RTL as the check reads it and the synthesized netlist. The check
+finds no partner for 217 registers of the RTL and 115 of the netlist. Among them are the
+``match_select`` mode registers, which Yosys's FSM pass recodes (``Recoding FSM ... using
+'auto' encoding`` in the synthesis log), and TKEEP bits 0, 1 and 3, whose registers hold the
+same value as bit 2 and are merged. Whether synthesis without FSM recoding and register
+merging clears the check was not tried in this run.
 
 Next steps by class
 -------------------

@@ -40,7 +40,7 @@ rtl check, the clk_core insertion delay and the kit-update margin are missed.
 | Setup, shift, slow corner | at least 0 | +27.692 ns | run 23 |
 | Output hold, fast corner | at least 0 | -0.010 ns on s_axis_space[3] (missed) | run 23 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 946, 51 and 62 pins over at the slow corner (missed) | run 23 |
-| Insertion delay, slow corner, late with OCV | at most 2.7 ns | clk_core 2.770 ns (missed), clk_fmt 0.862 ns | `make check-insertion`, run 22 |
+| Insertion delay, slow corner, late with OCV | at most 2.7 ns | clk_core 2.770 ns to its latest sink (missed), clk_fmt 0.862 ns; mean register arrival 2.23 ns and 0.79 ns | `make check-insertion`, run 22; mean from run 23 |
 | Clock pin slew, typical corner | at most 150 ps | 536.78 ps at 25 of 11,915 pins | run 23 |
 | Static IR drop | at most 3% per rail | 0.17% (2.08 mV), fed over the whole TopMetal1 pin straps | run 23 |
 | Power, workload at 133 MHz, typical corner | | 114.5 mW | run 23 |
