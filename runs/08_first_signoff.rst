@@ -106,8 +106,12 @@ difference lies between the RTL as the check reads it and the synthesized netlis
 finds no partner for 217 registers of the RTL and 115 of the netlist. Among them are the
 ``match_select`` mode registers, which Yosys's FSM pass recodes (``Recoding FSM ... using
 'auto' encoding`` in the synthesis log), and TKEEP bits 0, 1 and 3, whose registers hold the
-same value as bit 2 and are merged. Whether synthesis without FSM recoding and register
-merging clears the check was not tried in this run.
+same value as bit 2 and are merged. A trial in a scratch copy synthesized the same RTL with
+``synth -nofsm`` and ran ``signoff --only rtl`` on its floorplan database: the mode registers
+then found partners, but the check still failed in the same way (3,333 registers, the same six
+``result_len`` bits shown to differ, TKEEP bits 0, 1 and 3, 201 and 96 registers without a
+partner). FSM recoding is therefore not the cause. Register merging and the unpartnered
+one-hot selects (``read_select_word``, ``alloc_pointer``) are the next suspects.
 
 Next steps by class
 -------------------
