@@ -86,7 +86,8 @@ bash .ci/run
 
 This runs `make test`: the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
-and scan target check. `make signoff` builds every stage to GDS and the views, runs the full
+and scan target check. From an empty build folder on 8 threads it took 26 minutes at commit
+e92dab4, 23 of them in placement, which is over the 20 minutes that CI aims at. `make signoff` builds every stage to GDS and the views, runs the full
 sign-off and then `make own-checks`. The stages save a database each and rerun only when the
 content of their inputs changes.
 
