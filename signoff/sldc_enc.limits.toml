@@ -82,3 +82,11 @@ min = 1500
 [[goal]]
 figure = "bench_single_bytes_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: the 1.5:1 rectangle of 2,275.68 x 1,523.34 um that gives
+# 52% utilization at start with the frozen netlist (3,466,634 um2)
+
+[[goal]]
+figure = "die_area_um2"
+min = 3460000
+max = 3470000
