@@ -80,9 +80,17 @@ $(F)/2_4_pdn.odb: $(F)/pdn.stamp
 	rm -f $@
 	$(OPENROAD) flow/pdn.tcl | tee $(F)/logs/2_4_pdn.log
 
+# Bank read flops at their pins
+$(F)/anchor.stamp: $(F)/2_4_pdn.odb FORCE
+	$(call stamp,read flop anchoring,$< flow/anchor_flops.py,FLOOR_MACRO_MASTER FLOOR_HALO_Y)
+
+$(F)/2_5_anchor.odb: $(F)/anchor.stamp
+	rm -f $@
+	$(OPENROAD_PYTHON) flow/anchor_flops.py | tee $(F)/logs/2_5_anchor.log
+
 # Global placement
-$(F)/gpl.stamp: $(F)/2_4_pdn.odb FORCE
-	$(call stamp,global placement,$< flow/global_place.tcl flow/open.tcl $(SDC_FILE),PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY_DRIVEN PLACE_DONT_USE PLACE_GAIN_BUFFERING)
+$(F)/gpl.stamp: $(F)/2_5_anchor.odb FORCE
+	$(call stamp,global placement,$< flow/global_place.tcl flow/open.tcl $(SDC_FILE),PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY_DRIVEN PLACE_DONT_USE PLACE_GAIN_BUFFERING RC_FILE RC_CORNERS RC_CUT_OHMS)
 
 $(F)/3_1_gpl.odb: $(F)/gpl.stamp
 	rm -f $@

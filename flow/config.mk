@@ -20,6 +20,10 @@ export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_FAST_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIB)
 export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+# Wire model per corner: corner, routing detour over the Steiner length, capacitance scale
+export RC_CORNERS := slow 1.12 1.12 fast 1.12 0.88
+# Cut resistances of the technology LEF, in ohms
+export RC_CUT_OHMS := Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
 
 # Synthesis
 export SYNTH_ABC_SCRIPT := flow/abc.script
@@ -65,7 +69,7 @@ export PIN_DEPTH := 0.8
 # Placement
 # The placer raises the density to the least that fits the free area, about 0.74 on the full RTL.
 export PLACE_DENSITY := 0.60
-export PLACE_TIMING_DRIVEN := 0
+export PLACE_TIMING_DRIVEN := 1
 export PLACE_ROUTABILITY_DRIVEN := 1
 export PLACE_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export PLACE_REPAIR_TIMING := 1

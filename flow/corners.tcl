@@ -12,8 +12,7 @@ proc open_corners {database} {
   }
   read_db $::env(FLOW_DIR)/$database
   read_sdc $::env(SDC_FILE)
-  source $::env(RC_FILE)
-  set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
+  set_corner_wire_rc {slow fast}
   set layers $::env(FLOOR_SIGNAL_LAYERS)
   set_routing_layers -signal $::env(FLOOR_MIN_ROUTING_LAYER)-[lindex $layers end] \
     -clock $::env(CLOCK_MIN_ROUTING_LAYER)-[lindex $layers end]

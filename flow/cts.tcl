@@ -3,6 +3,24 @@ source flow/open.tcl
 source flow/corners.tcl
 open_corners 3_3_place.odb
 
+# Take the strips' clock pins off the clock before the tree is built
+# The tree builder gives macros a tree of their own and delays the register tree by three buffers
+# to balance it, which alone cost about 0.45 ns of insertion in run 22. Each strip is hung on the
+# register tree afterwards, one level above the leaves.
+set block [ord::get_db_block]
+set strip_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    lappend strip_clocks $inst $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $strip_clocks] / 3}] strip clock pins taken off their nets"
+
 # Build the trees of clk_core and clk_fmt
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -13,10 +31,103 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
 
+# Hang each strip on the register tree of its clock
+# The strip's buffer takes the input net of the nearest leaf buffer that still has room under the
+# kit's fanout limit, so the strip is clocked one buffer after the leaves' drivers, as flops are.
+set dbu [$block getDbUnitsPerMicron]
+foreach {inst iterm clock} $strip_clocks {
+  set strips($inst) $clock
+  lappend strip_pins($inst) $iterm
+}
+foreach inst [array names strips] {
+  set clock $strips($inst)
+  set pins $strip_pins($inst)
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set best ""
+  foreach leaf [$block getInsts] {
+    if {![string match "clkbuf_leaf_*_${clock}*" [$leaf getName]]} {
+      continue
+    }
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [$parent getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set chosen $parent
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf buffer of $clock with room for [$inst getName]"
+  }
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] clkbuf_strip_$name]
+  set net [odb::dbNet_create $block clknet_strip_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $chosen
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] clocked from [$chosen getName], [expr {$best / $dbu}] um from its leaf buffer"
+}
+
+# Split clock buffers that drive more than a leaf cluster
+# The tree builder puts a gated branch of up to 16 sinks on one root buffer. Each extra group of
+# sinks, taken in order along the branch's longer side, gets a copy of the buffer on the same input.
+set limit $::env(CTS_CLUSTER_SIZE)
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set loads [lmap iterm [[$output getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] <= $limit} {
+    continue
+  }
+  set placed {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    lappend placed [list $load_x $load_y $load]
+  }
+  set xs [lsort -integer [lmap item $placed {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $placed {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set placed [lsort -integer -index $axis $placed]
+  set groups [expr {([llength $placed] + $limit - 1) / $limit}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$group]
+    set net [odb::dbNet_create $block [[$output getNet] getName]_split$group]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set load [lindex $member 2]
+      $load disconnect
+      $load connect $net
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "cts: $split buffer copies added to keep every clock buffer at $limit loads or fewer"
+
 # Drive each clock's root wire from a strong buffer at its pin
 # The port's own driver would otherwise charge the long wire to the tree's root at the die centre.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 foreach clock {clk_core clk_fmt} {
   set pin [[$block findBTerm $clock] getBBox]

@@ -1,6 +1,6 @@
 # Global placement
 source flow/open.tcl
-open_stage 2_4_pdn.odb
+open_stage 2_5_anchor.odb
 
 # Free the scan enable
 free_scan_enable
@@ -19,6 +19,14 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend options -timing_driven
 }
 global_placement {*}$options
+
+# Release the bank read flops, so that legalization can move them by a row or two
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Report
 estimate_parasitics -placement
