@@ -127,12 +127,6 @@ module bucket_manager (
   // Record ring between the hash stage and resolve
   logic [1:0]          record_write;
   logic [RECORDS-1:0]  read_select;
-
-  // Give the byte and word selects their own copies of the read select
-  // Each copy drives one wide select, so no single flop carries the whole record. They
-  // carry keep because synthesis would merge equal flops.
-  (* keep *) logic [RECORDS-1:0] read_select_bytes;
-  (* keep *) logic [RECORDS-1:0] read_select_word;
   logic [1:0]          record_count;
   logic [RECORDS-1:0]  record_s2;
   logic [RECORDS-1:0]  record_fresh;
@@ -152,7 +146,8 @@ module bucket_manager (
   logic        collision;
   logic        write_valid;
   logic [7:0]  write_hash;
-  bucket_t     write_entry;
+  logic [7:0]  write_epoch;
+  logic [15:0] write_position;
   logic [7:0]  epoch_front;
   logic [15:0] position_front;
   logic [15:0] since_front;
@@ -272,12 +267,15 @@ module bucket_manager (
 
   always_ff @(posedge write_clk) begin
     write_hash <= hash;
-    write_entry <= {1'b1, epoch_stamp, position_front};
+    write_epoch <= epoch_stamp;
+    write_position <= position_front;
   end
 
   assign bucket_write_en = write_valid;
   assign bucket_write_addr = write_hash;
-  assign bucket_write_data = {write_entry.valid, 7'd0, write_entry.epoch, write_entry.position};
+  // Drive the valid bit as a constant. A flop that only ever loads 1 and has no reset is
+  // replaced by a tie cell in synthesis, and its RTL value stays unknown until the first write.
+  assign bucket_write_data = {1'b1, 7'd0, write_epoch, write_position};
 
   // Capture DOUT at the macro pins
   logic    read_issued;
@@ -349,8 +347,6 @@ module bucket_manager (
     if (!core_rst_n) begin
       record_write <= 2'd0;
       read_select <= RECORDS'(1);
-      read_select_bytes <= RECORDS'(1);
-      read_select_word <= RECORDS'(1);
       record_count <= 2'd0;
       record_s2 <= '0;
       record_fresh <= '0;
@@ -358,8 +354,6 @@ module bucket_manager (
     end else if (chan_restart) begin
       record_write <= 2'd0;
       read_select <= RECORDS'(1);
-      read_select_bytes <= RECORDS'(1);
-      read_select_word <= RECORDS'(1);
       record_count <= 2'd0;
       record_s2 <= '0;
       record_fresh <= '0;
@@ -370,8 +364,6 @@ module bucket_manager (
       end
       if (resolve_go) begin
         read_select <= select_after;
-        read_select_bytes <= select_after;
-        read_select_word <= select_after;
       end
       head_fresh <= resolve_go ? ((record_s2 & select_after) != '0) : ((record_s2 & read_select) != '0);
       record_count <= record_count + 2'(slot_take) - 2'(resolve_go);
@@ -406,7 +398,6 @@ module bucket_manager (
     for (int index = 0; index < RECORDS; index++) begin
       record_t pick_mask;
       pick_mask = {$bits(record_t){read_select[index]}};
-      pick_mask.bytes = {40{read_select_bytes[index]}};
       head = head | (record[index] & pick_mask);
     end
   end
@@ -417,7 +408,7 @@ module bucket_manager (
     if (!head_fresh) begin
       head_word = '0;
       for (int index = 0; index < RECORDS; index++) begin
-        head_word = head_word | (record_word[index] & {$bits(bucket_t){read_select_word[index]}});
+        head_word = head_word | (record_word[index] & {$bits(bucket_t){read_select[index]}});
       end
     end
   end

@@ -270,20 +270,26 @@ module output_fifo (
   end
 
   // Output register control
+  // Every TKEEP bit carries the same value, so one flop drives all four. Four equal flops
+  // would be merged into one by synthesis anyway.
+  logic keep_word;
+
+  assign m_axis_tkeep = {4{keep_word}};
+
   always_ff @(posedge clk_fmt or negedge fmt_rst_n) begin
     if (!fmt_rst_n) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tkeep <= 4'h0;
+      keep_word <= 1'b0;
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
     end else if (load_abort) begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tkeep <= 4'h0;
+      keep_word <= 1'b0;
       m_axis_tuser <= 1'b1;
       m_axis_tlast <= 1'b1;
     end else if (offer) begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tkeep <= 4'hF;
+      keep_word <= 1'b1;
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= head_word[32];
     end else if (out_free) begin
