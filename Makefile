@@ -308,3 +308,54 @@ own-checks-fault: check-scan-shift-fault check-four-state-fault check-insertion-
 # Run one OpenROAD script in the flow's environment, for a look at a stage
 run-tcl:
 	$(OPENROAD) $(SCRIPT)
+
+# Kit update
+
+# Write the updated views from the installed kit
+# The inputs name the kit's own files, not SLOW_LIB or RC_FILE, because kit.mk points those at the output.
+KIT_UPDATE_DIR ?= build/kit_update
+KIT_UPDATE_INPUTS := scripts/kit_update.py flow/config.mk \
+  $(addprefix $(PLATFORM_DIR)/lib/sg13g2_stdcell_,slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m40C.lib) \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+.PHONY: kit-update check-kit-update check-kit-update-fault check-banned check-banned-fault
+
+$(KIT_UPDATE_DIR)/kit_update.stamp: FORCE
+	$(call stamp,kit update,$(KIT_UPDATE_INPUTS),)
+
+$(KIT_UPDATE_DIR)/kit_update.txt: $(KIT_UPDATE_DIR)/kit_update.stamp
+	python3 scripts/kit_update.py $(KIT_UPDATE_DIR) | tee $(KIT_UPDATE_DIR)/logs/kit_update.log
+
+kit-update: $(KIT_UPDATE_DIR)/kit_update.txt
+
+# Compare the views with the kit: cells removed, capacitance times 1.1, all else unchanged
+check-kit-update: $(KIT_UPDATE_DIR)/kit_update.txt
+	python3 scripts/kit_update_check.py $(KIT_UPDATE_DIR) | tee $(KIT_UPDATE_DIR)/logs/check_kit_update.log
+
+# Show the check failing on copies with a Metal1 figure raised, a Metal4 figure not raised, and sg13g2_xor2_1 left in
+check-kit-update-fault: $(KIT_UPDATE_DIR)/kit_update.txt
+	@if python3 scripts/kit_update_check.py $(KIT_UPDATE_DIR) --fault metal1 > $(KIT_UPDATE_DIR)/logs/fault_metal1.log; then \
+	  echo "check-kit-update-fault: the check passed a raised Metal1 figure"; exit 1; fi
+	@grep "FAIL IHP_rcx_patterns.rules line .* differs from the kit's" $(KIT_UPDATE_DIR)/logs/fault_metal1.log
+	@if python3 scripts/kit_update_check.py $(KIT_UPDATE_DIR) --fault metal4 > $(KIT_UPDATE_DIR)/logs/fault_metal4.log; then \
+	  echo "check-kit-update-fault: the check passed a Metal4 figure left at the kit's"; exit 1; fi
+	@grep "FAIL setRC.tcl line .* is not 1.1 times the kit's" $(KIT_UPDATE_DIR)/logs/fault_metal4.log
+	@if python3 scripts/kit_update_check.py $(KIT_UPDATE_DIR) --fault cell > $(KIT_UPDATE_DIR)/logs/fault_cell.log; then \
+	  echo "check-kit-update-fault: the check passed a Liberty with sg13g2_xor2_1"; exit 1; fi
+	@grep "FAIL .* banned cells still present: sg13g2_xor2_1" $(KIT_UPDATE_DIR)/logs/fault_cell.log
+	@echo "check-kit-update-fault: the check failed on each of the three faults, as it must"
+
+# No instance of a banned cell in the netlist that BANNED_NETLIST names
+BANNED_NETLIST ?= $(F)/6_final.v
+
+check-banned:
+	python3 scripts/banned_cells.py $(BANNED_NETLIST)
+
+# Show the banned-cell check failing on the frozen netlist, which still holds its XOR2 and XNOR2 cells
+check-banned-fault:
+	@mkdir -p $(KIT_UPDATE_DIR)/logs
+	@if python3 scripts/banned_cells.py $(F)/6_final.v > $(KIT_UPDATE_DIR)/logs/check_banned_fault.log; then \
+	  echo "check-banned-fault: the check passed the frozen netlist"; exit 1; fi
+	@grep "banned_cells: FAIL [0-9]* banned instances" $(KIT_UPDATE_DIR)/logs/check_banned_fault.log
+	@echo "check-banned-fault: the check failed on the frozen netlist, as it must"
