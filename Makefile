@@ -25,7 +25,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 SIGNOFF_CONFIG := signoff/sldc_enc.toml
 
-.PHONY: image-final own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
+.PHONY: final-report image-final own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(F)/1_synth.v
 floorplan: $(F)/2_4_pdn.odb
@@ -153,11 +153,22 @@ $(F)/5_2_route.odb: $(F)/drt.stamp
 
 # Fill, final database, DEF and netlist
 $(F)/finish.stamp: $(F)/5_2_route.odb FORCE
-	$(call stamp,finish,$< flow/finish.tcl,FINISH_FILL_CELLS RCX_RULES)
+	$(call stamp,finish,$< flow/finish.tcl flow/extract.tcl,FINISH_FILL_CELLS RCX_RULES)
 
 $(F)/6_final.odb: $(F)/finish.stamp
 	rm -f $@
 	$(OPENROAD) flow/finish.tcl | tee $(F)/logs/6_final.log
+
+# Final timing, one mode and corner a session, as sign-off times them
+$(F)/6_final_timing.txt: $(F)/6_final.odb
+	rm -f $@
+	for mode in func shift; do for corner in slow fast; do \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner $(OPENROAD) flow/final_report.tcl > $(F)/logs/6_report_$${mode}_$${corner}.log || exit 1; \
+	  grep "^final_report:" $(F)/logs/6_report_$${mode}_$${corner}.log >> $@ || exit 1; \
+	done; done
+	cat $@
+
+final-report: $(F)/6_final_timing.txt
 
 # GDS
 $(F)/gds.stamp: $(F)/6_final.odb FORCE
@@ -249,7 +260,7 @@ TIMING_DB ?= $(F)/6_final.odb
 TIMING_RUN = TIMING_WORK_DIR=$(F)/timing $(OPENROAD)
 
 .PHONY: check-insertion check-insertion-fault check-kit-margin check-kit-margin-fault \
-  check-cap-timing check-cap-timing-fault check-outline check-outline-fault
+  check-cap-timing check-cap-timing-fault check-outline check-outline-fault check-density check-density-fault
 
 # Clock insertion delay to every sink, SRAM clock pins included, against 2.7 ns
 check-insertion: $(TIMING_DB)
@@ -300,10 +311,24 @@ check-outline-fault: $(TIMING_DB)
 	@grep "FAIL die .* is not the frozen outline" $(F)/logs/check_outline_fault.log
 	@echo "check-outline-fault: the check failed on the moved pin and on the turned outline, as it must"
 
+# Local density in the spine and around the banned cells, against the 70% of the kit-update margin
+check-density: $(TIMING_DB)
+	$(OPENROAD_PYTHON) scripts/density_report.py $(TIMING_DB) | tee $(F)/logs/check_density.log
+
+# Show the density report failing at half the limit and without a database
+check-density-fault: $(TIMING_DB)
+	@if DENSITY_LIMIT=0.35 $(OPENROAD_PYTHON) scripts/density_report.py $(TIMING_DB) > $(F)/logs/check_density_fault.log; then \
+	  echo "check-density-fault: the report passed a 35% limit"; exit 1; fi
+	@grep "density_report: FAIL .* bins over 35%" $(F)/logs/check_density_fault.log
+	@if $(OPENROAD_PYTHON) scripts/density_report.py $(F)/missing.odb > $(F)/logs/check_density_fault.log; then \
+	  echo "check-density-fault: the report passed without a database"; exit 1; fi
+	@grep "density_report: FAIL no database" $(F)/logs/check_density_fault.log
+	@echo "check-density-fault: the report failed at a 35% limit and without a database, as it must"
+
 # Own checks of the final layout, and their failures on bad inputs
-own-checks: check-scan-shift check-four-state check-insertion check-kit-margin check-cap-timing check-outline
+own-checks: check-scan-shift check-four-state check-insertion check-kit-margin check-cap-timing check-outline check-density
 own-checks-fault: check-scan-shift-fault check-four-state-fault check-insertion-fault check-kit-margin-fault \
-  check-cap-timing-fault check-outline-fault check-floorplan-fault
+  check-cap-timing-fault check-outline-fault check-floorplan-fault check-density-fault
 
 # Run one OpenROAD script in the flow's environment, for a look at a stage
 run-tcl:

@@ -16,10 +16,11 @@ write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def
 write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $::env(FLOW_DIR)/6_final.v
 
-# Report timing on extracted parasitics
-# The extraction annotates the timer only once its SPEF is read back.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_DIR)/6_final.spef
-read_spef $::env(FLOW_DIR)/6_final.spef
-report_stage "final, extracted with the platform's rules"
+# Report timing on the parasitics that sign-off extracts
+source flow/extract.tcl
+read_signoff_parasitics 6_final
+report_stage "final, extracted as sign-off extracts"
+report_corner_slacks slow
+report_corner_slacks fast
+report_design_rule_counts slow
+report_design_rule_counts fast
