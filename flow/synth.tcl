@@ -22,7 +22,9 @@ hierarchy -check -top $top
 setattr -set keep 1 t:RM_IHPSG13_* t:sg13g2_slgcp_1
 
 # Run the generic passes flat
-synth -flatten -top $top -run :fine
+# State registers keep their RTL encoding: the rtl check of run 23 found no partner for the match
+# selection's mode register once it had been recoded one-hot.
+synth -flatten -nofsm -top $top -run :fine
 
 # Keep every synchronizer stage as its own flop, since opt_merge would join two stages that sample the same signal
 setattr -set keep 1 [join [list w:*sync_stage* %ci1:+\$*dff*\[Q\] t:\$*dff* %i] " "]

@@ -57,7 +57,6 @@ module compare_array (
   logic [4:0] local_match;
   logic [4:0] limit_mask;
   logic [3:0] low_select;
-  logic [3:0] high_select;
   logic [3:0] offset_select;
 
   always_comb begin
@@ -67,7 +66,6 @@ module compare_array (
     end
     for (int index = 0; index < 4; index++) begin
       low_select[index] = read_word_bank == 2'(index);
-      high_select[index] = read_word_bank == 2'(index - 1);
       offset_select[index] = read_offset == 2'(index);
     end
   end
@@ -75,7 +73,6 @@ module compare_array (
   logic        compare_valid;
   logic [1:0]  compare_channel;
   logic [3:0]  compare_low_select;
-  logic [3:0]  compare_high_select;
   logic [3:0]  compare_offset_select;
   logic [39:0] compare_operand;
   logic [4:0]  compare_local_mask;
@@ -93,7 +90,6 @@ module compare_array (
   always_ff @(posedge clk) begin
     compare_channel <= read_channel;
     compare_low_select <= low_select;
-    compare_high_select <= high_select;
     compare_offset_select <= offset_select;
     compare_operand <= read_operand;
     compare_local_mask <= read_local_mask;
@@ -101,8 +97,11 @@ module compare_array (
     compare_limit_mask <= limit_mask;
   end
 
+  // Rotate the low select for the high word
+  // The high word is the next bank, so its select is the low one rotated by one bank. A register
+  // of its own would load the same value as a low select bit, and synthesis merges the two.
   assign select_low = compare_low_select;
-  assign select_high = compare_high_select;
+  assign select_high = {compare_low_select[2:0], compare_low_select[3]};
 
   // Align five candidate bytes by the byte offset
   logic [63:0] window;
