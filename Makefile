@@ -137,7 +137,7 @@ $(F)/4_1_cts.odb: $(F)/cts.stamp
 
 # Global routing and antenna repair
 $(F)/grt.stamp: $(F)/4_1_cts.odb FORCE
-	$(call stamp,global routing,$< flow/global_route.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE),ROUTE_ADJUSTMENTS ROUTE_DIODE ROUTE_ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_REPAIR_TNS PLACE_MAX_REBUFFER_CHAIN)
+	$(call stamp,global routing,$< flow/global_route.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE),ROUTE_ADJUSTMENTS ROUTE_DIODE ROUTE_ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_REPAIR_TNS PLACE_MAX_REBUFFER_CHAIN)
 
 $(F)/5_1_grt.odb: $(F)/grt.stamp
 	rm -f $@

@@ -96,7 +96,11 @@ export CTS_REPAIR_TNS := 100
 # Routing
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_SETUP_MARGIN := 0.0
-export ROUTE_HOLD_MARGIN := 0.05
+# Hold repaired 0.05 ns over the limit on global routes left -0.031 ns at the fast corner after
+# detailed routing in run 24, so the margin covers that difference twice.
+export ROUTE_HOLD_MARGIN := 0.1
+export ROUTE_SLEW_MARGIN := 20
+export ROUTE_CAP_MARGIN := 20
 export ROUTE_REPAIR_TNS := 100
 export ROUTE_DIODE := sg13g2_antennanp
 export ROUTE_ANTENNA_MARGIN := 30

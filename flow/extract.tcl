@@ -27,16 +27,14 @@ proc write_spef_copy {source target unit} {
   close $output
 }
 
-# Extract the loaded database as sign-off does, and read the result at the slow and fast corners
-# Sign-off sets the cut resistances on the technology, extracts with the rules' single model, and scales
-# every capacitance by 1.12 at the slow corner and by 0.88 at the fast one through the SPEF's C_UNIT.
-proc read_signoff_parasitics {stem} {
-  set spef $::env(FLOW_DIR)/$stem.spef
+# Extract the loaded database as sign-off does and write a nominal SPEF
+# Sign-off sets the cut resistances on the technology and extracts with the rules' single model.
+proc extract_signoff_spef {rules spef} {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
 
   # Set the cut resistances, keeping the database's own values
-  set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+  set cuts [list Cont 22.0 {*}$::env(RC_CUT_OHMS)]
   set kept {}
   dict for {name ohms} $cuts {
     set layer [$tech findLayer $name]
@@ -46,7 +44,7 @@ proc read_signoff_parasitics {stem} {
 
   # Extract and write the SPEF
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $rules
   write_spef $spef
 
   # Put back the cut resistances and drop the extracted networks
@@ -61,13 +59,34 @@ proc read_signoff_parasitics {stem} {
     }
   }
   $block destroyParasitics $nets
+}
 
-  # Write the corner copies and read them
-  write_spef_copy $spef $::env(FLOW_DIR)/$stem.slow.spef 1.12
-  write_spef_copy $spef $::env(FLOW_DIR)/$stem.fast.spef 0.88
-  read_spef -corner slow $::env(FLOW_DIR)/$stem.slow.spef
-  read_spef -corner fast $::env(FLOW_DIR)/$stem.fast.spef
-  puts "read_signoff_parasitics: $spef with C_UNIT 1.12 PF at slow and 0.88 PF at fast"
+# Read a nominal SPEF at each corner with sign-off's capacitance scale
+# Sign-off scales every capacitance by 1.12 at the slow corner and 0.88 at the fast one through the
+# SPEF's C_UNIT, the third figure of each corner in RC_CORNERS.
+proc read_corner_spefs {spef corners} {
+  set read {}
+  foreach {corner detour scale} $::env(RC_CORNERS) {
+    if {$corner ni $corners} {
+      continue
+    }
+    set copy [file rootname $spef].$corner.spef
+    write_spef_copy $spef $copy $scale
+    read_spef -corner $corner $copy
+    dict set read $corner $copy
+    puts "read_corner_spefs: [file tail $spef] at $corner with C_UNIT $scale PF"
+  }
+  if {[dict size $read] != [llength $corners]} {
+    error "read_corner_spefs: RC_CORNERS has no scale for every corner of $corners"
+  }
+  return $read
+}
+
+# Extract as sign-off does and read the result at the slow and fast corners
+proc read_signoff_parasitics {stem} {
+  set spef $::env(FLOW_DIR)/$stem.spef
+  extract_signoff_spef $::env(RCX_RULES) $spef
+  read_corner_spefs $spef {slow fast}
 }
 
 # Count slew, capacitance and fanout violators at one corner

@@ -17,7 +17,9 @@ report_stage "after global routing"
 
 # Repair slew and capacitance on the routed lengths
 # Routes around the strips come out longer than the placement's estimate, so long nets are buffered again here.
-repair_design
+# The margins cover the difference between these estimates and the extracted wires: without them, 254 pins
+# of run 24 ended over the 1 ns slew limit after detailed routing.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_design.rpt
@@ -34,7 +36,7 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_conge
 # Repair again the nets that legalization stretched
 # Setup repair can leave slew faults behind on the routes, so slew and setup are checked once more.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
 global_route -start_incremental
 detailed_placement

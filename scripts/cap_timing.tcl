@@ -57,9 +57,8 @@ if {$routed} {
   set helper [file join [file dirname [info script]] scale_rcx_rules.py]
   puts [exec python3 $helper $rules $scaled_rules --factor $scale --metals 2 3 4 5]
   set spef [file join $work ${name}_cap[expr {round(100 * $scale)}].spef]
-  extract_parasitics -ext_model_file $scaled_rules
-  write_spef $spef
-  read_spef $spef
+  extract_signoff_spef $scaled_rules $spef
+  read_corner_spefs $spef $::timing_corners
   check_annotation $script
   set method "extraction with [file tail $scaled_rules], Metal2 to Metal5 capacitance times $scale"
 } else {

@@ -1,4 +1,6 @@
 # Timing session on a flow database
+source flow/open.tcl
+source flow/extract.tcl
 
 proc fail {script message} {
   puts "$script: FAIL $message"
@@ -49,7 +51,8 @@ proc open_timing {script database corners} {
   }
   puts "$script: reading $database at [join $corners { and }]"
   read_db $database
-  source $::env(RC_FILE)
+  set ::timing_corners $corners
+  set_corner_wire_rc $corners
   set layers $::env(FLOOR_SIGNAL_LAYERS)
   set_routing_layers -signal $::env(FLOOR_MIN_ROUTING_LAYER)-[lindex $layers end]
 }
@@ -61,7 +64,7 @@ proc read_timing_constraints {kind spef} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   if {[string match extracted* $kind]} {
-    read_spef $spef
+    read_corner_spefs $spef $::timing_corners
   } else {
     estimate_parasitics -placement
   }
@@ -92,11 +95,9 @@ proc annotate_parasitics {script rules spef} {
   set share [routed_share]
   if {$share >= 0.99} {
     puts "$script: [format %.1f [expr {100 * $share}]]% of the signal nets are routed, extracting with [file tail $rules]"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    read_spef $spef
-    set kind "extracted ([file tail $rules])"
+    extract_signoff_spef $rules $spef
+    read_corner_spefs $spef $::timing_corners
+    set kind "extracted ([file tail $rules], cut resistances and corner scales as sign-off's)"
   } else {
     puts "$script: only [format %.1f [expr {100 * $share}]]% of the signal nets are routed, so parasitics are estimated from placement"
     estimate_parasitics -placement
