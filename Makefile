@@ -13,6 +13,18 @@ endif
 
 include flow/config.mk
 
+# Kit-update ECO: the same stages in a folder of their own, on the updated kit's views
+KIT_UPDATE_DIR ?= build/kit_update
+ECO_DIR := build/eco
+FROZEN_DIR := build/flow
+FROZEN_SLOW_LIB_FILES := $(SLOW_LIB_FILES)
+ifeq ($(ECO),1)
+include $(KIT_UPDATE_DIR)/kit.mk
+export FLOW_DIR := $(ECO_DIR)
+export REPAIR_INPUT := 7_1_eco
+export REPAIR_OUTPUT := 7_2_repair
+endif
+
 ifneq ($(wildcard design.json),)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 else
@@ -25,7 +37,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 SIGNOFF_CONFIG := signoff/sldc_enc.toml
 
-.PHONY: final-report image-final own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
+.PHONY: eco check-eco-rules repair final-report image-final own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(F)/1_synth.v
 floorplan: $(F)/2_4_pdn.odb
@@ -151,9 +163,20 @@ $(F)/5_2_route.odb: $(F)/drt.stamp
 	rm -f $@
 	$(OPENROAD) flow/detail_route.tcl | tee $(F)/logs/5_2_route.log
 
+# Repair on the routed layout
+# The routed layout is extracted in a session of its own, because extraction drops the router's patches
+# from the wires that the repair session routes again.
+$(F)/repair.stamp: $(F)/$(REPAIR_INPUT).odb FORCE
+	$(call stamp,routed repair,$< flow/route_repair.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+
+$(F)/$(REPAIR_OUTPUT).odb: $(F)/repair.stamp
+	rm -f $@
+	EXTRACT_STAGE=$(REPAIR_INPUT) $(OPENROAD) flow/extract_stage.tcl | tee $(F)/logs/$(REPAIR_INPUT)_extract.log
+	$(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/$(REPAIR_OUTPUT).log
+
 # Fill, final database, DEF and netlist
-$(F)/finish.stamp: $(F)/5_2_route.odb FORCE
-	$(call stamp,finish,$< flow/finish.tcl flow/extract.tcl,FINISH_FILL_CELLS RCX_RULES)
+$(F)/finish.stamp: $(F)/$(REPAIR_OUTPUT).odb FORCE
+	$(call stamp,finish,$< flow/finish.tcl flow/extract.tcl $(SLOW_LIB_FILES) $(FAST_LIB_FILES),FINISH_FILL_CELLS RCX_RULES RC_CORNERS RC_CUT_OHMS)
 
 $(F)/6_final.odb: $(F)/finish.stamp
 	rm -f $@
@@ -180,6 +203,7 @@ $(F)/6_final.gds: $(F)/gds.stamp
 
 cts: $(F)/4_1_cts.odb
 route: $(F)/5_2_route.odb
+repair: $(F)/$(REPAIR_OUTPUT).odb
 final: $(F)/6_final.odb
 gds: $(F)/6_final.gds
 
@@ -189,14 +213,15 @@ image-final: $(F)/6_final.odb
 
 # Hand-off views, one corner a session
 $(F)/views.stamp: $(F)/6_final.gds flow/views.tcl FORCE
-	$(call stamp,views,$(F)/6_final.odb $(F)/6_final.gds flow/views.tcl $(SDC_FILE),RCX_RULES)
+	$(call stamp,views,$(F)/6_final.odb $(F)/6_final.gds flow/views.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES),RCX_RULES RC_CORNERS RC_CUT_OHMS)
 
 $(F)/views/sldc_enc.lef: $(F)/views.stamp
 	rm -rf $(F)/views
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl | tee $(F)/logs/views_fast.log
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl | tee $(F)/logs/views_slow.log
+	for corner in fast typ slow; do \
+	  VIEW_MODE=func VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl | tee $(F)/logs/views_func_$$corner.log; \
+	done
+	VIEW_MODE=shift VIEW_CORNER=slow $(OPENROAD) flow/views.tcl | tee $(F)/logs/views_shift_slow.log
 	cp $(F)/6_final.gds $(F)/views/sldc_enc.gds
-	cp constraints/func.sdc constraints/shift.sdc $(F)/views/
 
 views: $(F)/views/sldc_enc.lef
 
@@ -338,7 +363,6 @@ run-tcl:
 
 # Write the updated views from the installed kit
 # The inputs name the kit's own files, not SLOW_LIB or RC_FILE, because kit.mk points those at the output.
-KIT_UPDATE_DIR ?= build/kit_update
 KIT_UPDATE_INPUTS := scripts/kit_update.py flow/config.mk \
   $(addprefix $(PLATFORM_DIR)/lib/sg13g2_stdcell_,slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m40C.lib) \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -353,6 +377,26 @@ $(KIT_UPDATE_DIR)/kit_update.txt: $(KIT_UPDATE_DIR)/kit_update.stamp
 	python3 scripts/kit_update.py $(KIT_UPDATE_DIR) | tee $(KIT_UPDATE_DIR)/logs/kit_update.log
 
 kit-update: $(KIT_UPDATE_DIR)/kit_update.txt
+
+$(KIT_UPDATE_DIR)/kit.mk: $(KIT_UPDATE_DIR)/kit_update.txt
+
+# Replace the banned cells on the frozen routed layout and route the changed nets
+# The frozen kit's Liberty times the banned cells that the replacement reads.
+$(ECO_DIR)/eco.stamp: $(FROZEN_DIR)/6_final.odb FORCE
+	$(call stamp,banned-cell replacement,$< flow/eco_replace.py flow/eco_rules.py,ECO_BANNED_CELLS ECO_STRONG_LOAD_PF ROUTE_ADJUSTMENTS ROUTE_END_ITERATION ROUTE_SEED ROUTE_DIODE ROUTE_ANTENNA_MARGIN ROUTE_ANTENNA_ROUNDS)
+
+$(ECO_DIR)/7_1_eco.odb: $(ECO_DIR)/eco.stamp
+	rm -f $@
+	ECO_DIR=$(ECO_DIR) ECO_FROZEN_DB=$(FROZEN_DIR)/6_final.odb SLOW_LIB_FILES="$(FROZEN_SLOW_LIB_FILES)" \
+	  $(OPENROAD_PYTHON) flow/eco_replace.py | tee $(ECO_DIR)/logs/7_1_eco.log
+
+# Build the ECO from the frozen layout: replacement, repair on the updated kit, fill, reports and GDS
+eco: $(FROZEN_DIR)/6_final.odb kit-update
+	$(MAKE) ECO=1 final final-report gds
+
+# Prove each replacement rule and check that every cone was rewired by one
+check-eco-rules: $(ECO_DIR)/7_1_eco.odb
+	ECO_DIR=$(ECO_DIR) SLOW_LIB_FILES="$(FROZEN_SLOW_LIB_FILES)" python3 flow/eco_rule_check.py | tee $(ECO_DIR)/logs/check_eco_rules.log
 
 # Compare the views with the kit: cells removed, capacitance times 1.1, all else unchanged
 check-kit-update: $(KIT_UPDATE_DIR)/kit_update.txt

@@ -19,6 +19,9 @@ export SLOW_LIB_FILES := $(SLOW_LIB) $(SRAM_SLOW_LIB)
 export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_FAST_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIB)
+export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_TYP_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export TYP_LIB_FILES := $(TYP_LIB) $(SRAM_TYP_LIB)
 export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 # Wire model per corner: corner, routing detour over the Steiner length, capacitance scale
 export RC_CORNERS := slow 1.12 1.12 fast 1.12 0.88
@@ -107,6 +110,14 @@ export ROUTE_ANTENNA_MARGIN := 30
 export ROUTE_ANTENNA_ROUNDS := 3
 export ROUTE_END_ITERATION := 64
 export ROUTE_SEED := 7
+
+# Repair on the routed layout
+# Margins as on the global routes; hold keeps 0.08 ns over the limit for the parasitics of the new routes.
+export REPAIR_INPUT ?= 5_2_route
+export REPAIR_OUTPUT ?= 5_3_repair
+export REPAIR_SLEW_MARGIN := 10
+export REPAIR_CAP_MARGIN := 10
+export REPAIR_HOLD_MARGIN := 0.08
 
 # Finish and stream
 export FINISH_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -285,7 +285,7 @@ def dont_use_text(lists):
 
 
 def kit_text(out):
-    folder = Path(os.path.abspath(out))
+    folder = Path(out)
     return "".join([
         "# Flow views of the updated kit, written by scripts/kit_update.py\n",
         f"export SLOW_LIB := {folder / LIBERTY_CORNERS['slow']}\n",
@@ -293,6 +293,7 @@ def kit_text(out):
         f"export FAST_LIB := {folder / LIBERTY_CORNERS['fast']}\n",
         "export FAST_LIB_FILES := $(FAST_LIB) $(SRAM_FAST_LIB)\n",
         f"export TYP_LIB := {folder / LIBERTY_CORNERS['typical']}\n",
+        "export TYP_LIB_FILES := $(TYP_LIB) $(SRAM_TYP_LIB)\n",
         f"export RC_FILE := {folder / RC_FILE}\n",
         f"export RCX_RULES := {folder / 'IHP_rcx_patterns.rules'}\n",
         f"include {folder / DONT_USE_FILE}\n",

@@ -1,0 +1,153 @@
+# Repair on the routed database
+source flow/open.tcl
+source flow/corners.tcl
+source flow/extract.tcl
+open_corners $::env(REPAIR_INPUT).odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+free_scan_enable_for_shift
+
+# Describe each cell by master, place and status, and each signal net by its pins
+proc cell_state {inst} {
+  set box [$inst getBBox]
+  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [cell_state $inst]
+  }
+  return $states
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Report the extracted figures at both corners
+proc report_corners {} {
+  foreach corner {slow fast} {
+    report_corner_slacks $corner
+    report_design_rule_counts $corner
+  }
+}
+
+# Read the routed layout's parasitics, extracted as sign-off extracts them in a session of its own
+read_spef -corner slow $::env(FLOW_DIR)/$::env(REPAIR_INPUT).slow.spef
+read_spef -corner fast $::env(FLOW_DIR)/$::env(REPAIR_INPUT).fast.spef
+report_corners
+report_stage "before repair"
+
+# Record the netlist and placement before repair
+set cells_before [cell_states]
+set pins_before [net_pins]
+
+# Track the netlist changes in the global router
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Repair slew, capacitance and fanout on the extracted parasitics
+# Nets that the repair creates have no parasitics until they are routed, so the limits get a margin.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+
+# Repair setup at the slow corner and hold at the fast corner
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+
+# Strip long rebuffer chains and size their paths instead
+set chained [long_rebuffer_chains $::env(PLACE_MAX_REBUFFER_CHAIN)]
+puts "route_repair: [llength $chained] cells in rebuffer chains of $::env(PLACE_MAX_REBUFFER_CHAIN) or more"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -skip_buffering -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
+}
+
+# Hold every unchanged placed cell in place while the new and resized cells are legalized
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set state [cell_state $inst]
+  if {[lindex $state 4] eq "PLACED" && [dict exists $cells_before $name]
+      && [lrange [dict get $cells_before $name] 0 3] eq [lrange $state 0 3]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "route_repair: [llength $locked] cells locked for legalization"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Release the wires of every net whose pins changed or moved
+set cells_after [cell_states]
+set pins_after [net_pins]
+set released 0
+set created 0
+dict for {name pins} $pins_after {
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  if {!$changed} {
+    foreach pin $pins {
+      set cell [file dirname $pin]
+      if {![dict exists $cells_before $cell] || [lrange [dict get $cells_before $cell] 0 3] ne [lrange [dict get $cells_after $cell] 0 3]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} {
+    continue
+  }
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr released
+  } else {
+    incr created
+  }
+}
+puts "route_repair: wires released on $released changed nets, $created new nets without wires"
+
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT)_congestion.rpt
+
+# Route the changed nets with the detailed route's settings
+detailed_route \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -or_seed $::env(ROUTE_SEED) \
+  -output_drc $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT)_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# Repair antennas that the new routes left, and route again
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+  detailed_route \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -or_seed $::env(ROUTE_SEED) \
+    -output_drc $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT)_drc.rpt \
+    -verbose 1
+  incr rounds
+}
+check_antennas -report_file $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT)_antennas.rpt
+
+# Join new cells to the supplies
+global_connect
+
+write_db $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT).odb
+
