@@ -167,7 +167,7 @@ $(F)/5_2_route.odb: $(F)/drt.stamp
 # The routed layout is extracted in a session of its own, because extraction drops the router's patches
 # from the wires that the repair session routes again.
 $(F)/repair.stamp: $(F)/$(REPAIR_INPUT).odb FORCE
-	$(call stamp,routed repair,$< flow/route_repair.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+	$(call stamp,routed repair,$< flow/route_repair.tcl flow/clock_split.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) CTS_CLUSTER_SIZE RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
 
 $(F)/$(REPAIR_OUTPUT).odb: $(F)/repair.stamp
 	rm -f $@

@@ -118,6 +118,8 @@ export REPAIR_OUTPUT ?= 5_3_repair
 export REPAIR_SLEW_MARGIN := 10
 export REPAIR_CAP_MARGIN := 10
 export REPAIR_HOLD_MARGIN := 0.08
+# A clock buffer's sinks may spread this far, half-perimeter in um, before the buffer is split
+export REPAIR_CLOCK_SPAN := 100
 
 # Finish and stream
 export FINISH_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

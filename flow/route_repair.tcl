@@ -60,6 +60,13 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Split clock buffers whose sinks spread too wide for the clock slew limit
+# The tree builder hangs up to seven flops straight on some branch buffers; spread over the spine or a
+# crossing, their wires gave 218 to 264 ps of clock slew at the typical corner in run 24, against 150 ps.
+source flow/clock_split.tcl
+set split [split_clock_nets $::env(CTS_CLUSTER_SIZE) $::env(REPAIR_CLOCK_SPAN) span]
+puts "route_repair: [llength $split] clock buffer copies for sinks spread over $::env(REPAIR_CLOCK_SPAN) um"
+
 # Repair slew, capacitance and fanout on the extracted parasitics
 # Nets that the repair creates have no parasitics until they are routed, so the limits get a margin.
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
@@ -122,6 +129,18 @@ dict for {name pins} $pins_after {
   }
 }
 puts "route_repair: wires released on $released changed nets, $created new nets without wires"
+
+# List the cells of the start that the repair resized or moved
+set changed_cells [open $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT)_changed.txt w]
+set count 0
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name] || [lrange [dict get $cells_after $name] 0 3] ne [lrange $state 0 3]} {
+    puts $changed_cells $name
+    incr count
+  }
+}
+close $changed_cells
+puts "route_repair: $count cells of the start resized, moved or removed"
 
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT)_congestion.rpt
 
