@@ -225,10 +225,14 @@ $(F)/views/sldc_enc.lef: $(F)/views.stamp
 
 views: $(F)/views/sldc_enc.lef
 
-# Sign-off of the final layout
+# Sign-off of the frozen layout and of its ECO, each with the project's own checks
 signoff: $(F)/6_final.gds $(F)/views/sldc_enc.lef
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sldc_enc
 	$(MAKE) own-checks
+	$(MAKE) eco
+	$(MAKE) ECO=1 views
+	signoff run signoff/sldc_enc_eco.toml --out build/signoff/sldc_enc_eco
+	$(MAKE) ECO=1 own-checks check-banned BANNED_NETLIST=$(ECO_DIR)/6_final.v
 
 # Own checks
 check-floorplan: $(F)/3_3_place.odb
@@ -393,6 +397,7 @@ $(ECO_DIR)/7_1_eco.odb: $(ECO_DIR)/eco.stamp
 # Build the ECO from the frozen layout: replacement, repair on the updated kit, fill, reports and GDS
 eco: $(FROZEN_DIR)/6_final.odb kit-update
 	$(MAKE) ECO=1 final final-report gds
+	python3 scripts/eco_except.py signoff/sldc_enc_eco.toml $(ECO_DIR)/7_1_replaced.txt $(ECO_DIR)/7_2_repair_changed.txt
 
 # Prove each replacement rule and check that every cone was rewired by one
 check-eco-rules: $(ECO_DIR)/7_1_eco.odb

@@ -215,3 +215,39 @@ their ``+test`` argument.
      - minor
      - Both resets must overlap for the minimum length at power-up.
      - ``+test=resets``
+
+Changes after RTL freeze
+------------------------
+
+The RTL was frozen at commit 6a72816. Each later change has a report as its reason, and each
+reran the bench, coverage and mutants (all passing, with 2,101 and 1,000 bytes per 1,000
+cycles). None changes the pipeline, its latency or the function at the ports.
+
+.. list-table:: RTL changes after freeze
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Change
+     - Reason
+     - Covered by
+   * - ``bucket_manager``: the bucket write's valid bit is a constant instead of a flop that
+       only ever loads 1
+     - rtl check of run 23: ``B_DIN[31]`` of every bucket RAM unmatched; synthesis tied the
+       flop, the RTL held an unknown until the first write
+     - rtl check of the closure run, ``+test=resets`` from a random start
+   * - ``bucket_manager``: the byte and word copies of the record read select are removed
+     - rtl check of run 23: ``A_MEN`` and ``A_REN`` of three bucket RAMs unmatched and the
+       copies without partner; synthesis had merged the three equal registers into one
+     - rtl check of the closure run, every bench run
+   * - ``output_fifo``: one register drives all four TKEEP bits
+     - rtl check of run 23: TKEEP bits 0, 1 and 3 of every output unmatched; synthesis had
+       merged the four equal flops
+     - rtl check of the closure run, ``+test=resets`` (abort transfer)
+   * - ``compare_array``: the high-word select is the low-word select rotated by one bank
+     - rtl check of run 23: ``result_len`` of both arrays differing; synthesis had merged the
+       high select register with the next bank's low select bit
+     - rtl check of the closure run, every bench run
+   * - Synthesis keeps every state encoding (``-nofsm``)
+     - rtl check of run 23: the match selection's ``mode`` register had no partner after one-hot
+       recoding
+     - rtl check and equiv of the closure run

@@ -22,6 +22,17 @@ proc split_clock_nets {limit span suffix} {
     if {[llength $loads] < 2} {
       continue
     }
+    # Leave the tree's own levels alone: only a buffer that drives sinks is split
+    set drives_buffers 0
+    foreach load $loads {
+      if {[[[$load getInst] getMaster] getName] in $::env(CTS_BUFFERS)} {
+        set drives_buffers 1
+        break
+      }
+    }
+    if {$drives_buffers} {
+      continue
+    }
     set placed {}
     foreach load $loads {
       lassign [[$load getInst] getLocation] load_x load_y

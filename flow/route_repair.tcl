@@ -54,6 +54,18 @@ report_stage "before repair"
 set cells_before [cell_states]
 set pins_before [net_pins]
 
+# Take the tree's non-default rules off its nets
+# Incremental global routing stops with GRT-0183 on a clock net that keeps the tree's rule; the
+# routed wires keep their widths and spacing.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "route_repair: non-default rule taken off $ruled nets"
+
 # Track the netlist changes in the global router
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
