@@ -7,6 +7,11 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(FLOW_DIR)/6_final.odb
 set ::clock_tree_built 1
+
+# Annotate before and after the constraints, as sign-off does
+# The port budgets count from the clock's mean arrival, which the SDC reads from annotated wires,
+# and the SDC's port loads reach a net's model only when the SPEF is read again.
+read_spef $::env(FLOW_DIR)/6_final.$corner.spef
 read_sdc constraints/$mode.sdc
 read_spef $::env(FLOW_DIR)/6_final.$corner.spef
 
