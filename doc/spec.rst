@@ -655,6 +655,17 @@ crossing widths are set from global-route congestion.
 No pin sits over a strip. The floorplan, pin and macro scripts find every object by master and
 instance name patterns.
 
+As built, the placement follows the plan in its rows, spine and crossings, with these
+differences. The flop that captures each history bank's ``DOUT`` bit is fixed under its pin for
+global placement (port A's flops in the first row below the halo, port B's in the second), so
+that each pin drives one short wire. The channel logic is placed by the timing-driven global
+placer without fences: at 58,000 logic cells a channel needs about 340,000 um\ :sup:`2` with the
+placer's padding, against 357,000 um\ :sup:`2` in a band half, and the placer of the flow treats
+every fence as an exclusive rectangle. The lookaheads of channels 1 and 3 therefore sit at the
+west end, beside the host demultiplexer, and their bucket managers near the middle crossing;
+the slot loop between the two meets timing with repeaters. Output FIFOs 1 and 3 sit at the east
+end of the spine rather than in their bands.
+
 Power grid and clocks
 ---------------------
 
@@ -674,6 +685,14 @@ and leaf clusters of at most 8 sinks (the kit's fanout limit). Insertion delay i
 2.7 ns on both clocks at the slow corner, measured from the clock pin to every sink, macro
 clock pins included, by ``make check-insertion``.
 
+As built, each tree is the tree builder's H-tree from the die centre; the plan's trunk along
+the spine is not built. The strips' clock pins are taken off the clock while the tree is
+built, and each strip is then clocked by a ``sg13g2_buf_8`` on the net that drives the nearest
+leaf buffer, so no macro tree and no balancing delay is built. Every clock buffer drives at
+most 8 sinks: a gated branch with more gets copies of its root buffer on the same input. After
+routing, every leaf buffer whose sinks spread over more than 100 um (half-perimeter) is split
+the same way, which keeps the clock pin slew under 150 ps at the typical corner.
+
 Scan and clock gating
 ---------------------
 
@@ -683,6 +702,40 @@ first stage. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks r
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, with ``scan_en`` on the test
 enable. Each lookahead entry is loaded through its own gated clock, and each channel gates its
 pipeline registers when idle.
+
+Kit update and ECO
+------------------
+
+After closure the foundry bans ``sg13g2_mux4_1``, ``sg13g2_xor2_1`` and ``sg13g2_xnor2_1`` and
+raises the capacitance per unit length of Metal2 to Metal5 by 10%. ``make kit-update`` writes
+the updated views into ``build/kit_update`` from the installed kit: each corner's Liberty
+without the three cells, the don't-use lists with them, and the wire RC and extraction rules
+with every Metal2 to Metal5 capacitance figure times 1.1. ``make check-kit-update`` compares
+everything else with the kit, line for line and number for number.
+
+The ECO starts from the frozen routed database, in ``build/eco``. Every banned instance is
+replaced by cells of the updated library that compute the same function:
+
+.. list-table:: Replacement rules
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Banned cell
+     - Replacement
+   * - ``sg13g2_xor2_1``
+     - ``a21oi(A, B, nor2(A, B))``, with ``a21oi_2`` above 30 fF of load
+   * - ``sg13g2_xnor2_1``
+     - ``o21ai(A, B, nand2(A, B))``, or ``a21o_2(A, B, nor2(A, B))`` above 30 fF
+   * - ``sg13g2_mux4_1``
+     - three ``mux2``, the later select on the last stage
+
+The new cells take the original's place and the free sites beside it, with every other cell
+locked while they are legalized. Only the nets whose pins changed lose their wires; they are
+routed again by incremental global routing and detailed routing. The routed repair then runs on
+the updated kit's Liberty and extraction, followed by fill, extraction and GDS, as for the
+frozen design. ``make check-eco-rules`` proves each rule on the cell functions and checks that
+every cone was rewired by one of them, and the ECO's sign-off configuration proves the final
+netlist equal to the frozen one.
 
 Reference model
 ---------------

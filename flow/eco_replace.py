@@ -51,6 +51,9 @@ for name in banned:
 # Write the frozen netlist for the equivalence check
 design.evalTclString(f"write_verilog -remove_cells {{{fill_cells}}} {out}/7_1_frozen.v")
 
+# Route with the flow's thread count, which a Python session does not pass to the router itself
+design.evalTclString(f"set_thread_count {env['THREADS']}")
+
 # Take out the fill and let the global router track every change from here on
 # The frozen rows are filled to the last site, so the new cells find room only once the fill is gone;
 # the finish stage fills the rows again.
