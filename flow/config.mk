@@ -118,8 +118,10 @@ export REPAIR_OUTPUT ?= 5_3_repair
 export REPAIR_SLEW_MARGIN := 10
 export REPAIR_CAP_MARGIN := 10
 export REPAIR_HOLD_MARGIN := 0.08
-# A clock buffer's sinks may spread this far, half-perimeter in um, before the buffer is split
-export REPAIR_CLOCK_SPAN := 100
+# A clock buffer's sinks may spread this far, half-perimeter in um, before the buffer is split;
+# 0 splits none. At 100 um the closure run split 598 leaf buffers, which put 127 tree nets over the
+# fanout limit and moved the gated registers' clock arrival, so the split is off.
+export REPAIR_CLOCK_SPAN := 0
 
 # Finish and stream
 export FINISH_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -75,9 +75,11 @@ global_route -start_incremental
 # Split clock buffers whose sinks spread too wide for the clock slew limit
 # The tree builder hangs up to seven flops straight on some branch buffers; spread over the spine or a
 # crossing, their wires gave 218 to 264 ps of clock slew at the typical corner in run 24, against 150 ps.
-source flow/clock_split.tcl
-set split [split_clock_nets $::env(CTS_CLUSTER_SIZE) $::env(REPAIR_CLOCK_SPAN) span]
-puts "route_repair: [llength $split] clock buffer copies for sinks spread over $::env(REPAIR_CLOCK_SPAN) um"
+if {$::env(REPAIR_CLOCK_SPAN) > 0} {
+  source flow/clock_split.tcl
+  set split [split_clock_nets $::env(CTS_CLUSTER_SIZE) $::env(REPAIR_CLOCK_SPAN) span]
+  puts "route_repair: [llength $split] clock buffer copies for sinks spread over $::env(REPAIR_CLOCK_SPAN) um"
+}
 
 # Repair slew, capacitance and fanout on the extracted parasitics
 # Nets that the repair creates have no parasitics until they are routed, so the limits get a margin.
