@@ -45,8 +45,16 @@ proc report_corners {} {
 }
 
 # Read the routed layout's parasitics, extracted as sign-off extracts them in a session of its own
-read_spef -corner slow $::env(FLOW_DIR)/$::env(REPAIR_INPUT).slow.spef
-read_spef -corner fast $::env(FLOW_DIR)/$::env(REPAIR_INPUT).fast.spef
+# The constraints are read again once the wires are annotated, because the port budgets count from
+# the clock's mean arrival, and the SPEF once more so that the SDC's port loads reach the nets.
+proc read_repair_parasitics {} {
+  read_spef -corner slow $::env(FLOW_DIR)/$::env(REPAIR_INPUT).slow.spef
+  read_spef -corner fast $::env(FLOW_DIR)/$::env(REPAIR_INPUT).fast.spef
+}
+read_repair_parasitics
+read_sdc $::env(SDC_FILE)
+free_scan_enable_for_shift
+read_repair_parasitics
 report_corners
 report_stage "before repair"
 
@@ -86,7 +94,10 @@ if {$::env(REPAIR_CLOCK_SPAN) > 0} {
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # Repair setup at the slow corner and hold at the fast corner
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
+# Setup repair may take buffers out here: global-route repair counted the port budgets from clock
+# arrivals on unannotated wires and put up to 1.5 ns of hold delay cells on host inputs that have
+# 0.5 ns of hold slack without them, and hold is repaired again afterwards.
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 
 # Strip long rebuffer chains and size their paths instead
