@@ -89,6 +89,34 @@ if {$::env(REPAIR_CLOCK_SPAN) > 0} {
   puts "route_repair: [llength $split] clock buffer copies for sinks spread over $::env(REPAIR_CLOCK_SPAN) um"
 }
 
+# Take out the hold delay cells in series behind the input ports
+# Global-route repair counted the port budgets from clock arrivals on unannotated wires and put up to
+# 1.5 ns of delay cells on host inputs whose hold slack is 0.5 ns without them; hold is repaired
+# again below against the annotated budgets, which puts back only what an input needs.
+set port_holds {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || [[$port getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set net [$port getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [[lindex $loads 0] getInst]
+    if {![string match hold* [$cell getName]]} {
+      break
+    }
+    lappend port_holds [$cell getName]
+    set net [[lindex [lmap iterm [$cell getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+}
+puts "route_repair: [llength $port_holds] hold delay cells in series behind input ports taken out"
+if {[llength $port_holds]} {
+  remove_buffers {*}$port_holds
+}
+
 # Repair slew, capacitance and fanout on the extracted parasitics
 # Nets that the repair creates have no parasitics until they are routed, so the limits get a margin.
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
