@@ -23,6 +23,7 @@ include $(KIT_UPDATE_DIR)/kit.mk
 export FLOW_DIR := $(ECO_DIR)
 export REPAIR_INPUT := 7_1_eco
 export REPAIR_OUTPUT := 7_2_repair
+SIM_DIR := $(ECO_DIR)/sim
 endif
 
 ifneq ($(wildcard design.json),)
@@ -37,7 +38,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 SIGNOFF_CONFIG := signoff/sldc_enc.toml
 
-.PHONY: eco check-eco-rules repair final-report image-final own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
+.PHONY: eco eco-checks check-eco-rules repair final-report image-final own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(F)/1_synth.v
 floorplan: $(F)/2_4_pdn.odb
@@ -232,7 +233,7 @@ signoff: $(F)/6_final.gds $(F)/views/sldc_enc.lef
 	$(MAKE) eco
 	$(MAKE) ECO=1 views
 	signoff run signoff/sldc_enc_eco.toml --out build/signoff/sldc_enc_eco
-	$(MAKE) ECO=1 own-checks check-banned BANNED_NETLIST=$(ECO_DIR)/6_final.v
+	$(MAKE) ECO=1 eco-checks
 
 # Own checks
 check-floorplan: $(F)/3_3_place.odb
@@ -398,6 +399,11 @@ $(ECO_DIR)/7_1_eco.odb: $(ECO_DIR)/eco.stamp
 eco: $(FROZEN_DIR)/6_final.odb kit-update
 	$(MAKE) ECO=1 final final-report gds
 	python3 scripts/eco_except.py signoff/sldc_enc_eco.toml $(ECO_DIR)/7_1_replaced.txt $(ECO_DIR)/7_2_repair_changed.txt
+
+# The project's own checks of the ECO: no banned cell, the rules, the kit update, and the checks of
+# the final layout that the kit update bears on; the equivalence with the frozen netlist is sign-off's
+eco-checks: check-eco-rules check-kit-update check-insertion check-scan-shift check-outline check-density
+	$(MAKE) check-banned BANNED_NETLIST=$(ECO_DIR)/6_final.v
 
 # Prove each replacement rule and check that every cone was rewired by one
 check-eco-rules: $(ECO_DIR)/7_1_eco.odb

@@ -122,6 +122,8 @@ export REPAIR_HOLD_MARGIN := 0.08
 # 0 splits none. At 100 um the closure run split 598 leaf buffers, which put 127 tree nets over the
 # fanout limit and moved the gated registers' clock arrival, so the split is off.
 export REPAIR_CLOCK_SPAN := 0
+# Hold delay cells behind the input ports become this buffer before hold is repaired again
+export REPAIR_PORT_BUFFER := sg13g2_buf_1
 
 # Finish and stream
 export FINISH_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

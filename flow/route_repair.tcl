@@ -89,11 +89,13 @@ if {$::env(REPAIR_CLOCK_SPAN) > 0} {
   puts "route_repair: [llength $split] clock buffer copies for sinks spread over $::env(REPAIR_CLOCK_SPAN) um"
 }
 
-# Take out the hold delay cells in series behind the input ports
+# Shorten the hold delay cells in series behind the input ports
 # Global-route repair counted the port budgets from clock arrivals on unannotated wires and put up to
-# 1.5 ns of delay cells on host inputs whose hold slack is 0.5 ns without them; hold is repaired
-# again below against the annotated budgets, which puts back only what an input needs.
-set port_holds {}
+# 1.5 ns of delay cells on host inputs whose hold slack is 0.5 ns without them. Each becomes a plain
+# buffer in place, since removing it during incremental routing stops the router (GRT-0703), and hold
+# is repaired again below against the annotated budgets.
+set port_holds 0
+set plain [[ord::get_db] findMaster $::env(REPAIR_PORT_BUFFER)]
 foreach port [[ord::get_db_block] getBTerms] {
   if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || [[$port getNet] getSigType] eq "CLOCK"} {
     continue
@@ -105,17 +107,15 @@ foreach port [[ord::get_db_block] getBTerms] {
       break
     }
     set cell [[lindex $loads 0] getInst]
-    if {![string match hold* [$cell getName]]} {
+    if {![string match hold* [$cell getName]] || ![string match sg13g2_dlygate* [[$cell getMaster] getName]]} {
       break
     }
-    lappend port_holds [$cell getName]
-    set net [[lindex [lmap iterm [$cell getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+    $cell swapMaster $plain
+    incr port_holds
+    set net [[$cell findITerm X] getNet]
   }
 }
-puts "route_repair: [llength $port_holds] hold delay cells in series behind input ports taken out"
-if {[llength $port_holds]} {
-  remove_buffers {*}$port_holds
-}
+puts "route_repair: $port_holds hold delay cells in series behind input ports made $::env(REPAIR_PORT_BUFFER)"
 
 # Repair slew, capacitance and fanout on the extracted parasitics
 # Nets that the repair creates have no parasitics until they are routed, so the limits get a margin.
