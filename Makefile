@@ -23,6 +23,8 @@ include $(KIT_UPDATE_DIR)/kit.mk
 export FLOW_DIR := $(ECO_DIR)
 export REPAIR_INPUT := 7_1_eco
 export REPAIR_OUTPUT := 7_2_repair
+export REPAIR_GATE_BUFFER := sg13g2_buf_16
+export CTS_GATE_CELL := sg13g2_slgcp_1
 SIM_DIR := $(ECO_DIR)/sim
 endif
 

@@ -80,6 +80,32 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Buffer each clock gate that drives more than one root buffer
+# The tree's split gives a gated branch two root buffers apart from each other, and the gate cell
+# drives that wire itself: 1.09 ns of slew and 0.83 ns of delay on the request registers' gate in
+# the closure run, whose latest clk_core sink came to 3.371 ns. A strong buffer at the gate's output
+# drives the wire instead. Set only where the clock tree may change (the ECO).
+if {[info exists ::env(REPAIR_GATE_BUFFER)] && $::env(REPAIR_GATE_BUFFER) ne ""} {
+  set gate_buffers 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {[[$gate getMaster] getName] ne $::env(CTS_GATE_CELL)} {
+      continue
+    }
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 3} {
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    insert_buffer -buffer_cell $::env(REPAIR_GATE_BUFFER) -net [$net getName] \
+      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+      -buffer_name [$gate getName]_drive -net_name [$net getName]_drive
+    incr gate_buffers
+  }
+  puts "route_repair: $gate_buffers clock gates given a $::env(REPAIR_GATE_BUFFER) at their output"
+}
+
 # Split clock buffers whose sinks spread too wide for the clock slew limit
 # The tree builder hangs up to seven flops straight on some branch buffers; spread over the spine or a
 # crossing, their wires gave 218 to 264 ps of clock slew at the typical corner in run 24, against 150 ps.
