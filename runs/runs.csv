@@ -22,3 +22,9 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 21,run 20,global route,-1.510,-13.98,0.35,-0.05,0,not routed,,07_global_route.rst,one net with 35 rebuffer cells in series
 22,run 20,detailed route and GDS,-0.050,-0.05,,0.00,0,0,2349360,07_global_route.rst,global-route figures after repair with rebuffer chains removed; detailed route 38 minutes on 8 threads with no router or antenna violation (08_first_signoff.rst)
 23,run 22,full sign-off,-1.938,-117.9,0.127,-0.076,0,0,2349360,08_first_signoff.rst,signoff run --record on the routed layout; DRC 0 markers and LVS clean; setup slow and hold fast missed; clk_fmt setup from the flow's report
+24,frozen RTL 6a72816 (flow e3d62d6),detailed route and finish,0.011,0.00,0.57,-0.031,0,0,,09_wire_model.rst,"sign-off's wire model from placement on; timing-driven placement; bank read flops anchored; strips on the register tree; signoff --only timing on the layout: setup met, hold 7 endpoints, 254 slew pins, clock slew 264 ps at 20 pins"
+25,frozen RTL 6a72816 (flow e3d62d6),placed,-0.629,-6.42,-0.036,-0.634,,not routed,,10_placement.rst,"as run 24 without timing-driven placement, ideal clocks"
+26,frozen RTL 6a72816,global placement stopped,,,,,,not routed,,10_placement.rst,"three fence layouts: GPL-0301 at 130.9% and 108.5%; lookahead fences 217.7%, and with soft blockages removed RSZ-2008 in timing-driven placement"
+27,RTL 88b3928,global route,0.00,,,-0.01,0,not routed,,11_clock_tree.rst,placed +0.161 ns at ideal clocks; clock gates moved up the tree on this placement raised the latest clk_core sink from 2.107 to 2.209 ns and were dropped; stopped for run 28
+28,RTL 30a1921 (flow 73a476f),detailed route,-0.372,-8.75,,-0.046,0,0,,12_routed_repair.rst,"global-route slew, capacitance and hold margins; sign-off's extraction before repair: 114 slew pins, 7 hold endpoints; host inputs carry hold cells from budgets on unannotated clock arrivals"
+29,RTL 30a1921 (run 28 layout),routed repair stopped,-0.745,-9.87,,0.061,,,,12_routed_repair.rst,leaf clock split at 100 um (598 copies) put 127 nets over fanout 8 and moved gated arrivals; split turned off; a further attempt stopped with GRT-0703 removing hold cells during incremental routing
