@@ -20,7 +20,8 @@ changed = sorted(set(changed_list.read_text().split()) - set(names))
 changed = [name for name in changed if not name.startswith("eco_")]
 
 # Quote each instance name as the check prints it
-quoted = ",\n".join(f'  "{name}"' for name in names + changed)
+# TOML strings take a backslash only as an escape, and the check prints names without one.
+quoted = ",\n".join(f'  "{name.replace(chr(92), "")}"' for name in names + changed)
 table = f"""{marker}
 # The fill comes out before the new cells are legalized and goes back after routing, every
 # XOR2, XNOR2 and MUX4 instance of the frozen layout is removed and replaced by cells of the
