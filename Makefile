@@ -403,8 +403,8 @@ eco: $(FROZEN_DIR)/6_final.odb kit-update
 	python3 scripts/eco_except.py signoff/sldc_enc_eco.toml $(ECO_DIR)/7_1_replaced.txt $(ECO_DIR)/7_2_repair_changed.txt
 
 # The project's own checks of the ECO: no banned cell, the rules, the kit update, and the checks of
-# the final layout that the kit update bears on; the equivalence with the frozen netlist is sign-off's
-eco-checks: check-eco-rules check-kit-update check-insertion check-scan-shift check-outline check-density
+# the final layout that the kit update bears on; equivalence with the frozen netlist, outline and pins are sign-off's
+eco-checks: check-eco-rules check-kit-update check-insertion check-scan-shift check-density
 	$(MAKE) check-banned BANNED_NETLIST=$(ECO_DIR)/6_final.v
 
 # Prove each replacement rule and check that every cone was rewired by one

@@ -33,16 +33,14 @@ lib = "build/kit_update/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 # Frozen layout, written by scripts/eco_except.py
-# The fill comes out before the new cells are legalized and goes back after routing, every
-# XOR2, XNOR2 and MUX4 instance of the frozen layout is removed and replaced by cells of the
-# updated library, and the routed repair resizes a few cells for the raised capacitance (the
-# list's tail); every other cell keeps its place.
+# Every XOR2, XNOR2 and MUX4 instance of the frozen layout is removed and replaced by cells of
+# the updated library, and the routed repair moves a few cells that it resized for the raised
+# capacitance (the list's tail); every other cell keeps its place.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "fill cells are placed again after the ECO's routing; the listed instances are the banned cells that the kit update removes, replaced cone by cone by flow/eco_replace.py, then the cells that the routed repair resized for the raised capacitance"
+reason = "the listed instances are the banned cells that the kit update removes, replaced cone by cone by flow/eco_replace.py, then the cells that the routed repair resized and moved for the raised capacitance"
 except = [
-  "FILLER*",
   "_108142_",
   "_108144_",
   "_108157_",
@@ -1224,47 +1222,19 @@ except = [
   "_215372_",
   "_215783_",
   "_217571_",
-  "_108119_",
-  "_124453_",
-  "_125348_",
-  "_128440_",
   "_139110_",
-  "_141202_",
-  "_158702_",
-  "_159134_",
   "_163556_",
-  "_173041_",
   "fanout40610",
-  "fanout40611",
-  "g_channel[0].u_bucket_manager.req_local[15]$_DFF_P_",
-  "g_channel[1].u_bucket_manager.req_local[10]$_DFF_P_",
-  "g_channel[1].u_lookahead.head_present$_DFF_PN0_",
-  "g_channel[2].u_bucket_manager.req_operand[1]$_DFF_P_",
   "g_channel[2].u_bucket_manager.req_operand[23]$_DFF_P_",
-  "g_channel[3].u_lookahead.head_cfg$_DFF_PN0_",
-  "g_channel[3].u_lookahead.head_data$_DFF_PN0_",
-  "hold38196",
-  "hold38353",
-  "hold38375",
-  "hold38403",
-  "hold38411",
-  "hold38931",
-  "hold39021",
-  "hold40212",
-  "hold40612",
-  "hold40619",
   "hold40622",
   "hold40623",
   "hold40625",
   "hold40626",
-  "hold40627",
   "hold40628",
   "hold40629",
   "hold40630",
-  "hold40631",
   "hold40632",
   "hold40636",
-  "hold40639",
   "hold40640",
   "hold40642",
   "hold40645",
@@ -1274,7 +1244,6 @@ except = [
   "hold40655",
   "hold40657",
   "hold40658",
-  "hold40671",
   "hold40674",
   "hold40675",
   "hold40682",
@@ -1299,20 +1268,11 @@ except = [
   "hold40796",
   "hold40804",
   "place29420",
-  "place29491",
   "place29747",
   "place30026",
-  "place30038",
-  "place30756",
-  "place31407",
   "place32546",
   "place34218",
   "place34222",
-  "place34366",
   "place34373",
-  "place34398",
-  "place34423",
-  "rebuffer40597",
-  "u_read_crossbar.hist_a_word[31]$_DFF_P_",
-  "u_read_crossbar.hist_b_word[91]$_DFF_P_"
+  "rebuffer40597"
 ]

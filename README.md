@@ -5,56 +5,61 @@ compression encoder for a tape library controller, in IHP SG13G2 at 133 MHz. Hos
 on one 64-bit AXI4-Stream, is steered by TDEST into four channel pipelines that share four
 history banks and two comparator arrays, and leaves on four 32-bit AXI4-Streams in the
 100 MHz formatter clock domain. The block is one flat level with eight two-port 256x32 SRAM
-macros, full scan and clock gating.
+macros, full scan and clock gating. It comes in two forms: the frozen design on the released
+kit, and its ECO on the kit update that bans the XOR2, XNOR2 and MUX4 cells and raises Metal2
+to Metal5 capacitance by 10%.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture shows the routed layout of run 22 (`make image-final`): four macro rows (bucket
+The picture shows the routed layout of run 30 (`make image-final`): four macro rows (bucket
 tables at the north and south edges, history banks around the central spine), the channel
-bands between them, Metal2 to Metal4 signal routes and the Metal5 and TopMetal1 grid.
+bands between them, the signal routes and the Metal5 and TopMetal1 grid.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 6a72816, and the outline is
-fixed at a die of 2,275.68 x 1,523.34 um (3.467 mm2), the 1.5:1 rectangle that gives 52%
-start utilization with the frozen netlist. Later RTL changes need a reason from a report, a
-review or a failing test.
+Neither form is signed off. The sign-off runs end with items open, each listed in
+`signoff/pending` with its figure and cause, and the release bars are not met, so there is no
+release 1.0. The RTL was frozen at commit 6a72816 and changed after that only where the rtl
+check of run 23 gave the reason (`doc/design_review.rst`); the outline is fixed at a die of
+2,275.68 x 1,523.34 um (3.467 mm2).
 
-The flow runs from RTL to GDS under make. The first full sign-off run on the routed
-database (run 23, database of run 22, flow of commit 4084c4a) ended SIGNOFF FAIL, because the
-open-items list still held rows for checks that then passed. Those rows are removed, and every
-miss now stands in `signoff/pending` with its figure and cause. `runs/08_first_signoff.rst`
-gives the diagnosis by violation class. Bench, coverage, mutants, gate simulation,
-equivalence, crossings, placement, grid, routing, antennas, power, IR drop, DRC and LVS pass.
-Setup at the slow corner, hold at the fast corner, the electrical limits, clock slew, the
-rtl check, the clk_core insertion delay and the kit-update margin are missed.
+The frozen design's figures come from run 30 (layout, flow of commit 39cfc1f, RTL of commit
+30a1921) and its sign-off run 31; the ECO's from run 32 on that layout and its sign-off run 33
+(flow of commit d3ff46c). Bench, coverage, mutants, gate simulation, equivalence, crossings,
+placement, grid, routing, antennas, power, IR drop, hold, DRC and LVS pass on the frozen
+design. Setup at the slow corner, slew on 53 pins, clock pin slew and port-register skew, the
+rtl check (96 registers of one unit), the clk_core insertion delay, the kit-update margin and
+the local density are missed.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Frozen design (runs 30, 31) | ECO (runs 32, 33) |
 |---|---|---|---|
-| Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | bench `+test=workload`, run 23 |
-| Single channel, records of 64 bytes or more | at least 1,000 bytes per 1,000 cycles | 1,000 on each channel | bench `+test=single`, run 23 |
-| Setup, func, slow corner | at least 0 | -1.938 ns, 369 endpoints, -117.9 ns in all (missed) | run 23 |
-| Setup, func, typical and fast corners | at least 0 | +1.439 ns, +2.515 ns | run 23 |
-| Hold, func and shift, fast corner | at least 0 | -0.076 ns, 119 endpoints (missed) | run 23 |
-| Hold, func and shift, slow and typical corners | at least 0 | +0.032 ns, +0.046 ns | run 23 |
-| Setup, shift, slow corner | at least 0 | +27.692 ns | run 23 |
-| Output hold, fast corner | at least 0 | -0.010 ns on s_axis_space[3] (missed) | run 23 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 946, 51 and 62 pins over at the slow corner (missed) | run 23 |
-| Insertion delay, slow corner, late with OCV | at most 2.7 ns | clk_core 2.770 ns to its latest sink (missed), clk_fmt 0.862 ns; mean register arrival 2.23 ns and 0.79 ns | `make check-insertion`, run 22; mean from run 23 |
-| Clock pin slew, typical corner | at most 150 ps | 536.78 ps at 25 of 11,915 pins | run 23 |
-| Static IR drop | at most 3% per rail | 0.17% (2.08 mV), fed over the whole TopMetal1 pin straps | run 23 |
-| Power, workload at 133 MHz, typical corner | | 114.5 mW | run 23 |
-| Cell count, depth 8 | about 31,000 (plan) | 58,110 logic cells, 11,915 flops at synthesis | run 14, commit 6a72816 |
-| Utilization | 52% at start | 51.95% at start, 68.92% routed | `make check-outline`, run 22 |
-| Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | `make check-outline`, run 22 |
-| DRC | no marker | 0 markers, main and extra rules (density not checked) | run 23 |
-| LVS | clean | clean | run 23 |
-| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | 197 of 36,771 paths short, 23 of them through banned cells | `make check-kit-margin`, run 22 |
+| Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | ECO_BENCH |
+| Single channel, records of 64 bytes or more | at least 1,000 bytes per 1,000 cycles | 1,000 | ECO_SINGLE |
+| Setup, func, slow corner | at least 0 | -0.356 ns, 121 endpoints (missed) | ECO_SETUP |
+| Hold, func and shift, fast corner | at least 0 | met | ECO_HOLD |
+| Output hold and port budgets | met | met | ECO_PORTS |
+| Slew, capacitance, fanout | Liberty and SDC limits | 53 pins over 1 ns at the slow corner (missed); capacitance and fanout met | ECO_ELECTRICAL |
+| Clock pin slew, typical corner | at most 150 ps | 576.08 ps at 21 pins (missed) | ECO_CLOCKSLEW |
+| Port-register skew | within 0.5 ns of the mean | 0.618 ns at 4 of 181 registers (missed) | ECO_SKEW |
+| Insertion delay, slow corner, late with OCV | at most 2.7 ns | clk_core 3.371 ns (missed), clk_fmt 0.875 ns | ECO_INSERTION |
+| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | IR_FROZEN | ECO_IR |
+| Power, workload at 133 MHz, typical corner | | POWER_FROZEN | ECO_POWER |
+| rtl check against the RTL | pass | 96 registers of scheme_select (missed) | ECO_RTL |
+| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | ECO_EQUIV |
+| Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,181 | ECO_BANNED |
+| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | 133 of 37,521 paths short (missed) | not applicable |
+| Local density, spine and around banned cells | under 70% | 327 bins of 50 um over (missed) | ECO_DENSITY |
+| Cell count, depth 8 | about 31,000 (plan) | 58,110 logic cells and 11,915 flops at synthesis of the frozen RTL | |
+| Utilization | 52% at start | 51.97% at start, 68.65% routed | ECO_UTIL |
+| Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
+| DRC | no marker | DRC_FROZEN | ECO_DRC |
+| LVS | clean | clean | ECO_LVS |
 
-The cell count is well above the plan's estimate at every accepted depth (50,589 at depth 4,
-56,838 at depth 12, see `runs/04_lookahead_depth.rst`). The design was not padded or cut, and
-the count stays inside the size check's bound. The design is flat, so there is no flat timing
-across a hierarchy to add.
+The frozen design's timing figures are sign-off's; the flow's own final report reads the same
+numbers on the same database (`runs/14_closure.rst`). The cell count is well above the plan's
+estimate at every accepted depth (50,589 at depth 4, 56,838 at depth 12, see
+`runs/04_lookahead_depth.rst`). The design was not padded or cut, and the count stays inside
+the size check's bound.
 
 ## Layout of the repository
 
@@ -86,41 +91,46 @@ bash .ci/run
 
 This runs `make test`: the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
-and scan target check. From an empty build folder on 8 threads it took 26 minutes at commit
-e92dab4, 23 of them in placement, which is over the 20 minutes that CI aims at. `make signoff` builds every stage to GDS and the views, runs the full
-sign-off and then `make own-checks`. The stages save a database each and rerun only when the
-content of their inputs changes.
+and scan target check. From a clean clone with an empty build folder it passed in 725 seconds
+(12 minutes) at commit 39cfc1f, beside other runs on the same machine. `make signoff` builds
+every stage of the frozen design to GDS and views, signs it off with its own checks, then
+builds the ECO from the frozen layout (`make eco`) with its views, signs it off with
+`signoff/sldc_enc_eco.toml` and runs the ECO's own checks. The stages save a database each
+and rerun only when the content of their inputs changes.
 
 | Target | What it builds or checks |
 |---|---|
-| `make place`, `cts`, `route`, `final`, `gds` | Database of each stage under `build/flow/` |
-| `make views` | GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist and SDC |
-| `make own-checks` | Scan shift through every chain, four-state simulation, insertion delay, kit-update margin, timing with 10% more Metal2 to Metal5 capacitance, outline and pin sides |
+| `make place`, `cts`, `route`, `repair`, `final`, `gds` | Database of each stage under `build/flow/` |
+| `make final-report` | Setup and hold of each mode and corner, one session each, on sign-off's extraction |
+| `make views` | GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist and an SDC per mode |
+| `make kit-update`, `make check-kit-update` | The updated kit's views under `build/kit_update/`, and their check against the kit |
+| `make eco` | The ECO under `build/eco/`: banned cells replaced and their nets routed, routed repair on the updated kit, fill, reports, GDS |
+| `make ECO=1 views`, `make ECO=1 eco-checks` | The ECO's views, and its own checks: rules, kit update, no banned cell, insertion, scan shift, density |
+| `make own-checks` | Scan shift through every chain, four-state simulation, insertion delay, kit-update margin, timing with 10% more Metal2 to Metal5 capacitance, outline and pin sides, local density |
 | `make own-checks-fault` | Each of those checks on a bad input, where it must fail |
 
 ## Open items
 
-- Timing is not closed on the routed database: setup, hold and the electrical limits miss by
-  the figures above, most of them on the long wires from the channel bands to the hub
-  registers in the spine and on the history banks' read data. Details by class are in
-  `runs/08_first_signoff.rst`.
-- The clk_core insertion delay misses 2.7 ns by 70 ps on the routed database. The tree is
-  TritonCTS's binary H-tree from the die centre with a buffer at each clock pin, not the
-  plan's trunk along the spine, and 62 clock-gate branches have a root buffer with 16 loads,
-  over the kit's fanout limit of 8.
-- The rtl check finds six registers whose next state differs from the RTL (the comparator
-  arrays' `result_len`) and leaves 4,156 unmatched. The final netlist equals the synthesized
-  one (equiv passes) and every bench run passes on both netlists, so the difference lies
-  between the RTL as the check reads it and synthesis. It is not diagnosed yet.
-- The kit-update ECO and its sign-off configuration are not written.
-- Mutants 15, 20 and 96 survive and cannot change any output: the hash bit that permutes
+- Setup misses by 0.356 ns at the slow corner on the frozen design. The routed repair met it on
+  its own estimate; the routes it made and the antenna diodes added after it brought the miss
+  back on other paths, and a second repair round was not run.
+- The clk_core insertion delay is 3.371 ns on the frozen design, from a clock gate that drives
+  two root buffers over a long wire. The ECO's repair buffers such gates; the frozen flow does
+  not. The plan's trunk along the spine is not built; the tree is the builder's H-tree.
+- Clock pin slew at the typical corner and port-register skew miss on a few spread branch
+  buffers. Splitting them in the routed repair was tried and undone (`runs/11_clock_tree.rst`).
+- The rtl check leaves 96 registers of `scheme_select`, all through clock-gated flops whose D
+  bits are constant; the RTL fix is found and not applied.
+- The kit-update margin, the local density under 70% and the global-route stage's port budgets
+  (counted from clock arrivals on unannotated wires) are open; the routed repair reads the
+  budgets as sign-off does.
+- Release 1.0 is not cut: `make signoff` from an empty build folder was not run in full on one
+  commit, and the release bars would fail on the open items.
+- Mutants 15, 21 and 96 survive and cannot change any output: the hash bit that permutes
   every bucket address alike, a sum bit that the compare never reads, and a term under a
   condition that no reachable state meets.
 - An empty last beat that carries a reset request, or follows a configuration write, takes a
   slot of its own (stated in the specification). Two configuration writes with no data byte
   between them cost a channel about three cycles. Both are inside the throughput targets.
-- The IR-drop figure feeds each supply over the whole length of its TopMetal1 pin straps,
-  the command's default. The specification places the feed points at both ends of every
-  strap, which is not configured yet (`power.sources`), so the figure is optimistic.
 - The ECMA-321 text of the Pad rule could not be read; the specification states the block's
   own choice (zero bits to the next 32-bit boundary after End of Record, File Mark and Flush).
