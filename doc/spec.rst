@@ -732,8 +732,10 @@ replaced by cells of the updated library that compute the same function:
 The new cells take the original's place and the free sites beside it, with every other cell
 locked while they are legalized. Only the nets whose pins changed lose their wires; they are
 routed again by incremental global routing and detailed routing. The routed repair then runs on
-the updated kit's Liberty and extraction, followed by fill, extraction and GDS, as for the
-frozen design. ``make check-eco-rules`` proves each rule on the cell functions and checks that
+the updated kit's Liberty and extraction, and also puts a ``sg13g2_buf_16`` at the output of
+every clock gate that drives two root buffers, followed by fill, extraction and GDS, as for the
+frozen design. Pins, outline, grid and the placement of every cell that the ECO does not
+replace or move are the frozen layout's, which the ECO's sign-off checks. ``make check-eco-rules`` proves each rule on the cell functions and checks that
 every cone was rewired by one of them, and the ECO's sign-off configuration proves the final
 netlist equal to the frozen one.
 
