@@ -327,6 +327,15 @@ def main():
         print(f"kit_update: {corner} Liberty {name}: removed {len(removed)} cells ({', '.join(removed)}), {cells} left")
         record.append(f"{name}: {len(removed)} cells removed, {cells} left")
 
+        # Keep the banned cells alone in a library of their own
+        # The ECO's sign-off reads the frozen netlist, which holds them, as its equivalence reference.
+        kit = read_text(sources[name])
+        others = [cell for cell in re.findall(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', kit, re.M) if cell not in BANNED_CELLS]
+        banned_text, dropped = remove_cells(kit, others)
+        banned_text = re.sub(r"^(\s*library\s*\(\s*)(\w+)", r"\1\2_banned", banned_text, count=1, flags=re.M)
+        write_text(out / f"banned_{name}", banned_text)
+        print(f"kit_update: {corner} Liberty banned_{name}: the {len(BANNED_CELLS)} banned cells alone, for reading the frozen netlist")
+
     # Add them to the flow's don't-use lists
     lists = flow_lists(args.config)
     write_text(out / DONT_USE_FILE, dont_use_text(lists))

@@ -9,13 +9,16 @@ odb = "build/eco/6_final.odb"
 gds = "build/eco/6_final.gds"
 
 # Corners of the updated kit: Liberty without the banned cells, and the extraction rules with
-# Metal2 to Metal5 capacitance raised by 10%, both written by scripts/kit_update.py
+# Metal2 to Metal5 capacitance raised by 10%, both written by scripts/kit_update.py. The banned
+# cells' own Liberty is read beside it only so that the frozen netlist, the equivalence reference,
+# can be read; the ECO's netlist holds none of them (make check-banned).
 
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
 rc = "max"
 lib = "build/kit_update/sg13g2_stdcell_slow_1p08V_125C.lib"
+extra_lib = ["build/kit_update/banned_sg13g2_stdcell_slow_1p08V_125C.lib"]
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 [[corner]]
@@ -23,6 +26,7 @@ name = "typ_1p20V_25C"
 role = "typical"
 rc = "nom"
 lib = "build/kit_update/sg13g2_stdcell_typ_1p20V_25C.lib"
+extra_lib = ["build/kit_update/banned_sg13g2_stdcell_typ_1p20V_25C.lib"]
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 [[corner]]
@@ -30,6 +34,7 @@ name = "fast_1p32V_m40C"
 role = "fast"
 rc = "min"
 lib = "build/kit_update/sg13g2_stdcell_fast_1p32V_m40C.lib"
+extra_lib = ["build/kit_update/banned_sg13g2_stdcell_fast_1p32V_m40C.lib"]
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
 # Frozen layout, written by scripts/eco_except.py
