@@ -43,7 +43,7 @@ clock pin slew, typical     536.78 ps at 25 pins                576.08 ps at 21 
 port-register skew          passes                              0.618 ns against 0.5 ns, 4 registers
 rtl check                   4,162 registers, 12 outputs,        96 registers of scheme_select;
                             10 SRAM inputs                      outputs and SRAM inputs match
-IR drop                     0.17% (whole straps fed)            strap ends fed, below 3%
+IR drop                     0.17% (whole straps fed)            0.635% (strap ends fed)
 insertion, clk_core         2.770 ns                            3.371 ns
 kit-update margin           197 paths short                     133 paths short
 density over 70%            303 bins (run 22)                   327 bins
@@ -70,4 +70,8 @@ clock-gated flops of ``scheme_select`` whose D bits are constant (see 13_rtl_che
 The project's own checks on run 30: scan shift through all eight chains passes (11,911 flops),
 four-state simulation passes on the RTL and the synthesized netlist, the outline check passes
 (start 51.97%, final 68.65%), and insertion, kit-update margin, capacitance timing and density
-miss as listed. Not run: a second routed repair round.
+miss as listed. Run 31 ended ``SIGNOFF OPEN``: 25 groups pass, DRC with 0 markers (main and extra rules,
+density not checked) and LVS clean among them, power is 110.4 mW at the typical corner, and
+rtl, slack, clocks and electrical are open as listed in ``signoff/pending``.
+
+Not run: a second routed repair round.

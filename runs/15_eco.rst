@@ -53,5 +53,15 @@ the placement of every cell but the 1,181 replaced instances and 53 cells that t
 (``scripts/eco_except.py`` lists them from the two DEF files). A first list also named the fill
 and 38 cells resized in place, which the check does not count as changes, and failed on them.
 
-Not done: a second repair round on the ECO, the scan shift simulation of the ECO's netlist, and
+Run 33 (``signoff run signoff/sldc_enc_eco.toml --record``) ended ``SIGNOFF OPEN``: 26 groups
+pass, equivalence with the frozen netlist (6 of 6 items), the frozen check (6 of 6), DRC with 0
+markers and LVS among them; IR drop is 0.651% and power 112.3 mW; rtl, slack, clocks and
+electrical are open as listed in ``signoff/pending``. The first ECO sign-off runs stopped equiv
+and failed size because the frozen reference netlist holds cells that the updated Liberty no
+longer has; the ECO's corners now read the banned cells' own Liberty beside it. The project's
+own checks of the ECO: no banned cell, every rule proved and every cone rewired by rule, the kit
+update's check, scan shift through all eight chains pass; insertion (3.094 ns) and density (87
+spine bins over 70%) miss.
+
+Not done: a second repair round on the ECO, the four-state simulation of the ECO's netlist, and
 a release from an empty build folder.

@@ -28,3 +28,7 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 27,RTL 88b3928,global route,0.00,,,-0.01,0,not routed,,11_clock_tree.rst,placed +0.161 ns at ideal clocks; clock gates moved up the tree on this placement raised the latest clk_core sink from 2.107 to 2.209 ns and were dropped; stopped for run 28
 28,RTL 30a1921 (flow 73a476f),detailed route,-0.372,-8.75,,-0.046,0,0,,12_routed_repair.rst,"global-route slew, capacitance and hold margins; sign-off's extraction before repair: 114 slew pins, 7 hold endpoints; host inputs carry hold cells from budgets on unannotated clock arrivals"
 29,RTL 30a1921 (run 28 layout),routed repair stopped,-0.745,-9.87,,0.061,,,,12_routed_repair.rst,leaf clock split at 100 um (598 copies) put 127 nets over fanout 8 and moved gated arrivals; split turned off; a further attempt stopped with GRT-0703 removing hold cells during incremental routing
+30,RTL 30a1921 (flow 39cfc1f),"routed repair, finish and GDS",-0.356,-15.45,,0.070,0,0,,14_closure.rst,flow's final report on sign-off's extraction; repair met setup on its own estimate (+0.006 ns); insertion 3.371 ns; scan shift and four-state pass
+31,run 30,full sign-off,-0.356,-15.45,,0.070,0,0,,14_closure.rst,signoff run --record: SIGNOFF OPEN; DRC 0 markers and LVS clean; IR 0.635%; power 110.4 mW; open: setup; 53 slew pins; clock slew and port skew; rtl check 96 registers
+32,ECO of run 30 (flow d3ff46c),"replacement, routed repair on the updated kit, finish and GDS",-1.018,-13.98,,-0.100,0,0,,15_eco.rst,"1,181 banned instances replaced by 2,362 cells; 3,087 nets rerouted; 62 clock gates buffered; insertion 3.094 ns"
+33,run 32,full sign-off of the ECO,-1.018,-13.98,,-0.100,0,0,,15_eco.rst,"signoff run signoff/sldc_enc_eco.toml --record: SIGNOFF OPEN; equiv with the frozen netlist, frozen placement, DRC 0 markers and LVS pass; IR 0.651%; power 112.3 mW"

@@ -25,35 +25,41 @@ check of run 23 gave the reason (`doc/design_review.rst`); the outline is fixed 
 
 The frozen design's figures come from run 30 (layout, flow of commit 39cfc1f, RTL of commit
 30a1921) and its sign-off run 31; the ECO's from run 32 on that layout and its sign-off run 33
-(flow of commit d3ff46c). Bench, coverage, mutants, gate simulation, equivalence, crossings,
+(flow of commit d3ff46c). Both sign-off runs end SIGNOFF OPEN: every miss is in
+`signoff/pending`. Bench, coverage, mutants, gate simulation, equivalence, crossings,
 placement, grid, routing, antennas, power, IR drop, hold, DRC and LVS pass on the frozen
 design. Setup at the slow corner, slew on 53 pins, clock pin slew and port-register skew, the
 rtl check (96 registers of one unit), the clk_core insertion delay, the kit-update margin and
-the local density are missed.
+the local density are missed. The ECO leaves no banned cell, is proved equal to the frozen
+netlist, keeps the frozen pins, outline and placement outside the cells it replaced or moved,
+and passes DRC, LVS, IR drop and scan shift; it misses setup, hold, slew, the clock checks,
+the rtl check, insertion and density.
 
 | Target | Specification | Frozen design (runs 30, 31) | ECO (runs 32, 33) |
 |---|---|---|---|
-| Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | ECO_BENCH |
-| Single channel, records of 64 bytes or more | at least 1,000 bytes per 1,000 cycles | 1,000 | ECO_SINGLE |
-| Setup, func, slow corner | at least 0 | -0.356 ns, 121 endpoints (missed) | ECO_SETUP |
-| Hold, func and shift, fast corner | at least 0 | met | ECO_HOLD |
-| Output hold and port budgets | met | met | ECO_PORTS |
-| Slew, capacitance, fanout | Liberty and SDC limits | 53 pins over 1 ns at the slow corner (missed); capacitance and fanout met | ECO_ELECTRICAL |
-| Clock pin slew, typical corner | at most 150 ps | 576.08 ps at 21 pins (missed) | ECO_CLOCKSLEW |
-| Port-register skew | within 0.5 ns of the mean | 0.618 ns at 4 of 181 registers (missed) | ECO_SKEW |
-| Insertion delay, slow corner, late with OCV | at most 2.7 ns | clk_core 3.371 ns (missed), clk_fmt 0.875 ns | ECO_INSERTION |
-| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | IR_FROZEN | ECO_IR |
-| Power, workload at 133 MHz, typical corner | | POWER_FROZEN | ECO_POWER |
-| rtl check against the RTL | pass | 96 registers of scheme_select (missed) | ECO_RTL |
-| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | ECO_EQUIV |
-| Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,181 | ECO_BANNED |
+| Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | 2,101 |
+| Single channel, records of 64 bytes or more | at least 1,000 bytes per 1,000 cycles | 1,000 | 1,000 |
+| Setup, func, slow corner | at least 0 | -0.356 ns, 121 endpoints (missed) | -1.018 ns, 59 endpoints (missed) |
+| Hold, func and shift, fast and typical corners | at least 0 | met | -0.100 ns, 20 endpoints at the fast corner, -0.008 ns at the typical (missed) |
+| Output hold and port budgets | met | met | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 53 pins over 1 ns at the slow corner (missed); capacitance and fanout met | 43 pins over 1 ns at the slow corner (missed) |
+| Clock pin slew, typical corner | at most 150 ps | 576.08 ps at 21 pins (missed) | 649.91 ps at 21 pins (missed) |
+| Port-register skew | within 0.5 ns of the mean | 0.618 ns at 4 of 181 registers (missed) | 0.702 ns at 4 of 181 registers (missed) |
+| Insertion delay, slow corner, late with OCV | at most 2.7 ns | clk_core 3.371 ns (missed), clk_fmt 0.875 ns | clk_core 3.094 ns (missed), clk_fmt 0.893 ns |
+| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.635% (7.62 mV) | 0.651% (7.81 mV) |
+| Power, workload at 133 MHz, typical corner | | 110.4 mW | 112.3 mW |
+| rtl check against the RTL | pass | 96 registers of scheme_select (missed) | the frozen design's 96 registers (missed) |
+| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against the frozen netlist |
+| Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,181 | 0 |
 | Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | 133 of 37,521 paths short (missed) | not applicable |
-| Local density, spine and around banned cells | under 70% | 327 bins of 50 um over (missed) | ECO_DENSITY |
-| Cell count, depth 8 | about 31,000 (plan) | 58,110 logic cells and 11,915 flops at synthesis of the frozen RTL | |
-| Utilization | 52% at start | 51.97% at start, 68.65% routed | ECO_UTIL |
+| Local density, spine and around banned cells | under 70% | 327 bins of 50 um over (missed) | 87 spine bins over (missed) |
+| Cell count, depth 8 | about 31,000 (plan) | 58,442 logic cells at synthesis (11,915 flops), 58,110 for the RTL as first frozen | |
+| Utilization | 52% at start | 51.97% at start, 68.65% routed | not measured |
 | Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
-| DRC | no marker | DRC_FROZEN | ECO_DRC |
-| LVS | clean | clean | ECO_LVS |
+| DRC | no marker | 0 markers, main and extra rules (density not checked) | 0 markers, main and extra rules (density not checked) |
+| LVS | clean | clean | clean |
+| Scan shift through all eight chains | every flop | passes, 11,911 flops | passes |
+| Four-state simulation, no unknown control output after reset | none | passes on the RTL and the synthesized netlist | not run |
 
 The frozen design's timing figures are sign-off's; the flow's own final report reads the same
 numbers on the same database (`runs/14_closure.rst`). The cell count is well above the plan's
