@@ -23,7 +23,7 @@ Replacement
 
 The XOR cells of the comparator arrays became ``a21oi`` with a ``nor2`` beside them and the
 XNOR cells ``o21ai`` with a ``nand2``; 9 XOR cells above 30 fF of load took ``a21oi_2``.
-Each replaced cell's inputs now also drive the helper cell, so nets that had eight loads got
+Each replaced cell's inputs now also drive its second cell, so nets that had eight loads got
 nine: 117 fanout violators appeared, and the routed repair buffered them. Detailed routing of
 the changed nets went 2,961, 3,247, 54 and 0 markers, with no antenna violation after one
 round.
