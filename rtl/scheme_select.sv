@@ -79,13 +79,13 @@ module scheme_select (
   logic [1:0]         staged_kind;
   logic               staged_literal;
   logic               staged_byte_escape;
-  logic [22:0]        staged_copy_bits;
-  logic [4:0]         staged_copy_length;
+  logic [21:0]        staged_copy_bits;
+  logic [4:1]         staged_copy_length;
   logic signed [6:0]  staged_first;
   logic signed [6:0]  staged_byte_cost;
-  logic signed [7:0]  staged_first_high;
+  logic [4:0]         staged_first_high;
   logic signed [7:0]  staged_first_low;
-  logic signed [7:0]  staged_byte_high;
+  logic [5:0]         staged_byte_high;
   logic signed [7:0]  staged_byte_low;
 
   logic               symbols_load;
@@ -143,7 +143,10 @@ module scheme_select (
   end
 
   // The threshold sums are kept as sum - 27 and sum + 26, so a checkpoint needs only the
-  // sign of one add
+  // sign of one add. Register bits that can only load one value are left out and put back
+  // as constants below: a copy symbol's first bit and its odd length, and the sign bits of
+  // the two high sums, which are always negative. Without a reset, such a flop would hold X
+  // until its first load, while synthesis ties it.
   logic staged_clk;
 
   clock_gate u_staged_gate (
@@ -165,13 +168,13 @@ module scheme_select (
     staged_kind <= entry_kind;
     staged_literal <= literal_now;
     staged_byte_escape <= entry_byte == 8'hFF;
-    staged_copy_bits <= copy_bits_now;
-    staged_copy_length <= cost_copy;
+    staged_copy_bits <= copy_bits_now[21:0];
+    staged_copy_length <= cost_copy[4:1];
     staged_first <= first_now;
     staged_byte_cost <= byte_cost_now;
-    staged_first_high <= 8'(first_now) - 8'sd27;
+    staged_first_high <= 5'(8'(first_now) - 8'sd27);
     staged_first_low <= 8'(first_now) + 8'sd26;
-    staged_byte_high <= 8'(byte_cost_now) - 8'sd27;
+    staged_byte_high <= 6'(8'(byte_cost_now) - 8'sd27);
     staged_byte_low <= 8'(byte_cost_now) + 8'sd26;
   end
 
@@ -191,10 +194,10 @@ module scheme_select (
   logic               reset_two;
   logic               switch_first_two;
   logic               switch_two;
-  logic [22:0]        copy_bits;
-  logic [4:0]         copy_length;
+  logic [21:0]        copy_bits;
+  logic [4:1]         copy_length;
   logic [8:0]         byte_bits;
-  logic [3:0]         byte_length;
+  logic               byte_escaped;
 
   logic               symbols_finishing;
 
@@ -274,9 +277,16 @@ module scheme_select (
     negative_sum = sum < 15'sd0;
   endfunction
 
-  assign over_first = zeroed ? !staged_first_high[7] : !negative_sum(balance, staged_first_high);
+  // Restore the constant sign bits of the high sums
+  logic signed [7:0] first_high;
+  logic signed [7:0] byte_high;
+
+  assign first_high = {3'b111, staged_first_high};
+  assign byte_high = {2'b11, staged_byte_high};
+
+  assign over_first = zeroed ? !first_high[7] : !negative_sum(balance, first_high);
   assign under_first = zeroed ? staged_first_low[7] : negative_sum(balance, staged_first_low);
-  assign over_byte = zeroed ? !staged_byte_high[7] : !negative_sum(balance, staged_byte_high);
+  assign over_byte = zeroed ? !byte_high[7] : !negative_sum(balance, byte_high);
   assign under_byte = zeroed ? staged_byte_low[7] : negative_sum(balance, staged_byte_low);
 
   assign fire_first = staged_byte_valid && (staged_kind == KIND_END_LITERAL) && (total_base >= 10'd256);
@@ -356,7 +366,7 @@ module scheme_select (
     copy_bits <= staged_copy_bits;
     copy_length <= staged_copy_length;
     byte_bits <= byte_scheme2 ? {staged_byte, 1'b0} : {1'b0, staged_byte};
-    byte_length <= (!byte_scheme2 || staged_byte_escape) ? 4'd9 : 4'd8;
+    byte_escaped <= !byte_scheme2 || staged_byte_escape;
   end
 
   // Slot contents
@@ -372,17 +382,17 @@ module scheme_select (
     slot_bits[SLOT_FILE_MARK] = control_symbol(CODE_FILE_MARK);
     slot_bits[SLOT_CONFIG] = control_symbol(config_flush ? CODE_FLUSH : CODE_SCHEME2);
     slot_bits[SLOT_RESET] = control_symbol(reset_two ? CODE_RESET2 : CODE_RESET1);
-    slot_bits[SLOT_COPY_FIRST] = copy_bits;
+    slot_bits[SLOT_COPY_FIRST] = {1'b1, copy_bits};
     slot_bits[SLOT_SWITCH_FIRST] = control_symbol(switch_first_two ? CODE_SCHEME2 : CODE_SCHEME1);
     slot_bits[SLOT_BYTE] = {byte_bits, 14'd0};
-    slot_bits[SLOT_COPY] = copy_bits;
+    slot_bits[SLOT_COPY] = {1'b1, copy_bits};
     slot_bits[SLOT_SWITCH] = control_symbol(switch_two ? CODE_SCHEME2 : CODE_SCHEME1);
     slot_bits[SLOT_TRAILER] = control_symbol(CODE_END_OF_RECORD);
 
     slot_length = {SLOTS{5'd13}};
-    slot_length[SLOT_COPY_FIRST] = copy_length;
-    slot_length[SLOT_BYTE] = 5'(byte_length);
-    slot_length[SLOT_COPY] = copy_length;
+    slot_length[SLOT_COPY_FIRST] = {copy_length, 1'b1};
+    slot_length[SLOT_BYTE] = byte_escaped ? 5'd9 : 5'd8;
+    slot_length[SLOT_COPY] = {copy_length, 1'b1};
   end
 
   // Pick up to three symbols
