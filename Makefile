@@ -23,8 +23,6 @@ include $(KIT_UPDATE_DIR)/kit.mk
 export FLOW_DIR := $(ECO_DIR)
 export REPAIR_INPUT := 7_1_eco
 export REPAIR_OUTPUT := 7_2_repair
-export REPAIR_GATE_BUFFER := sg13g2_buf_16
-export CTS_GATE_CELL := sg13g2_slgcp_1
 SIM_DIR := $(ECO_DIR)/sim
 endif
 
@@ -40,7 +38,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 SIGNOFF_CONFIG := signoff/sldc_enc.toml
 
-.PHONY: eco eco-checks check-eco-rules repair final-report image-final own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
+.PHONY: signoff-frozen signoff-eco eco eco-checks check-eco-rules repair final-report image-final own-checks own-checks-fault run-tcl synth floorplan place report image test ci cts route final gds views signoff check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(F)/1_synth.v
 floorplan: $(F)/2_4_pdn.odb
@@ -49,8 +47,8 @@ place: $(F)/3_4_timing.rpt
 # Rewrite a stage's stamp only when the content of its inputs or settings changes, so make reruns from that stage alone
 define stamp
 	@mkdir -p $(@D)/logs
-	@{ sha256sum $(2); $(foreach v,$(3),echo '$(v)=$($(v))';) } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(1) inputs changed"; fi
+	@{ sha256sum $(2); $(foreach v,$(3),echo '$(v)=$($(v))';) } | sha256sum > $@.$$$$.new
+	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "flow: $(1) inputs changed"; fi
 endef
 
 # Synthesis
@@ -152,7 +150,7 @@ $(F)/4_1_cts.odb: $(F)/cts.stamp
 
 # Global routing and antenna repair
 $(F)/grt.stamp: $(F)/4_1_cts.odb FORCE
-	$(call stamp,global routing,$< flow/global_route.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE),ROUTE_ADJUSTMENTS ROUTE_DIODE ROUTE_ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_REPAIR_TNS PLACE_MAX_REBUFFER_CHAIN)
+	$(call stamp,global routing,$< flow/global_route.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE),ROUTE_ADJUSTMENTS ROUTE_DIODE ROUTE_ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_REPAIR_TNS PLACE_MAX_REBUFFER_CHAIN)
 
 $(F)/5_1_grt.odb: $(F)/grt.stamp
 	rm -f $@
@@ -229,13 +227,20 @@ $(F)/views/sldc_enc.lef: $(F)/views.stamp
 views: $(F)/views/sldc_enc.lef
 
 # Sign-off of the frozen layout and of its ECO, each with the project's own checks
+# The frozen layout's sign-off and the ECO run side by side once the frozen GDS and views exist.
+# Each check target runs to the end (-k), so that one failing check does not hide the others.
 signoff: $(F)/6_final.gds $(F)/views/sldc_enc.lef
+	$(MAKE) -j2 signoff-frozen signoff-eco
+
+signoff-frozen:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sldc_enc
-	$(MAKE) own-checks
-	$(MAKE) eco
-	$(MAKE) ECO=1 views
+	$(MAKE) -j1 -k own-checks
+
+signoff-eco:
+	$(MAKE) -j1 eco
+	$(MAKE) -j1 ECO=1 views
 	signoff run signoff/sldc_enc_eco.toml --out build/signoff/sldc_enc_eco
-	$(MAKE) ECO=1 eco-checks
+	$(MAKE) -j1 -k ECO=1 eco-checks
 
 # Own checks
 check-floorplan: $(F)/3_3_place.odb

@@ -89,6 +89,8 @@ export CTS_CLUSTER_DIAMETER := 50
 # Buffers every 400 um on the upper layers keep the binary tree at 6 or 7 levels.
 export CTS_BUFFER_DISTANCE := 400
 export CTS_PIN_BUFFER_INSET := 12
+export CTS_GATE_CELL := sg13g2_slgcp_1
+export CTS_GATE_BUFFER := sg13g2_buf_16
 # Clock nets route on Metal4 and Metal5, whose resistance is a third to a half of Metal2 and Metal3.
 export CLOCK_MIN_ROUTING_LAYER := Metal4
 export CTS_WIRE_LAYERS := Metal4 Metal5
@@ -99,6 +101,10 @@ export CTS_REPAIR_TNS := 100
 # Routing
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_SETUP_MARGIN := 0.0
+# Hold repair on the global routes may not take a path's setup slack below this. In run 30 it put
+# 1.78 ns of delay cells on channel 3's request word, which then missed setup by 0.356 ns once
+# routed; hold left by this bar is repaired on the extracted wires.
+export ROUTE_HOLD_SETUP_MARGIN := 0.3
 # Hold repaired 0.05 ns over the limit on global routes left -0.031 ns at the fast corner after
 # detailed routing in run 24, so the margin covers that difference twice.
 export ROUTE_HOLD_MARGIN := 0.1
@@ -118,6 +124,9 @@ export REPAIR_OUTPUT ?= 5_3_repair
 export REPAIR_SLEW_MARGIN := 10
 export REPAIR_CAP_MARGIN := 10
 export REPAIR_HOLD_MARGIN := 0.08
+# Setup is repaired past zero, since the routes that the repair makes and the antenna diodes after
+# it took run 30 from +0.006 ns on the repair's estimate to -0.356 ns extracted.
+export REPAIR_SETUP_MARGIN := 0.15
 # A clock buffer's sinks may spread this far, half-perimeter in um, before the buffer is split;
 # 0 splits none. At 100 um the closure run split 598 leaf buffers, which put 127 tree nets over the
 # fanout limit and moved the gated registers' clock arrival, so the split is off.

@@ -126,6 +126,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $split buffer copies added to keep every clock buffer at $limit loads or fewer"
 
+# Buffer each clock gate that drives more than one clock buffer
+# After the split a gate cell drives two or three root buffers apart from each other, and over the
+# routed wire the weak gate gave 1.09 ns of slew and the latest clk_core sink, 3.371 ns, in run 30.
+# A strong buffer beside the gate drives that wire instead.
+set gate_buffers 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $::env(CTS_GATE_CELL)} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 3} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  insert_buffer -buffer_cell $::env(CTS_GATE_BUFFER) -net [$net getName] \
+    -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+    -buffer_name [$gate getName]_drive -net_name [$net getName]_drive
+  incr gate_buffers
+}
+puts "cts: $gate_buffers clock gates given a $::env(CTS_GATE_BUFFER) at their output"
+
 # Drive each clock's root wire from a strong buffer at its pin
 # The port's own driver would otherwise charge the long wire to the tree's root at the die centre.
 set die [$block getDieArea]
@@ -142,7 +163,9 @@ detailed_placement
 write_db $::env(FLOW_DIR)/4_0_tree.odb
 
 # Read the constraints again, so that port budgets count from the tree's arrivals
+# The arrivals need the clock wires' parasitics, so they are estimated before and after the SDC.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 free_scan_enable_for_shift
 estimate_parasitics -placement

@@ -12,6 +12,11 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(FLOW_DIR)/5_1_congestion.rpt
+
+# Read the constraints again on the routed clock wires, so that port budgets count from their arrivals
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+free_scan_enable_for_shift
 estimate_parasitics -global_routing
 report_stage "after global routing"
 
@@ -28,7 +33,7 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_conge
 # Buffers are not removed here, because unbuffering a long band-to-hub wire leaves it beyond the slew limit.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_HOLD_SETUP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_timing.rpt

@@ -80,32 +80,6 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# Buffer each clock gate that drives more than one root buffer
-# The tree's split gives a gated branch two root buffers apart from each other, and the gate cell
-# drives that wire itself: 1.09 ns of slew and 0.83 ns of delay on the request registers' gate in
-# the closure run, whose latest clk_core sink came to 3.371 ns. A strong buffer at the gate's output
-# drives the wire instead. Set only where the clock tree may change (the ECO).
-if {[info exists ::env(REPAIR_GATE_BUFFER)] && $::env(REPAIR_GATE_BUFFER) ne ""} {
-  set gate_buffers 0
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {[[$gate getMaster] getName] ne $::env(CTS_GATE_CELL)} {
-      continue
-    }
-    set output [$gate findITerm GCLK]
-    set net [$output getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] < 3} {
-      continue
-    }
-    lassign [$gate getLocation] gate_x gate_y
-    insert_buffer -buffer_cell $::env(REPAIR_GATE_BUFFER) -net [$net getName] \
-      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
-      -buffer_name [$gate getName]_drive -net_name [$net getName]_drive
-    incr gate_buffers
-  }
-  puts "route_repair: $gate_buffers clock gates given a $::env(REPAIR_GATE_BUFFER) at their output"
-}
-
 # Split clock buffers whose sinks spread too wide for the clock slew limit
 # The tree builder hangs up to seven flops straight on some branch buffers; spread over the spine or a
 # crossing, their wires gave 218 to 264 ps of clock slew at the typical corner in run 24, against 150 ps.
@@ -151,7 +125,7 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 # Setup repair may take buffers out here: global-route repair counted the port budgets from clock
 # arrivals on unannotated wires and put up to 1.5 ns of hold delay cells on host inputs that have
 # 0.5 ns of hold slack without them, and hold is repaired again afterwards.
-repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
+repair_timing -setup -skip_pin_swap -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 
 # Strip long rebuffer chains and size their paths instead
@@ -159,7 +133,7 @@ set chained [long_rebuffer_chains $::env(PLACE_MAX_REBUFFER_CHAIN)]
 puts "route_repair: [llength $chained] cells in rebuffer chains of $::env(PLACE_MAX_REBUFFER_CHAIN) or more"
 if {[llength $chained]} {
   remove_buffers {*}$chained
-  repair_timing -setup -skip_buffering -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
+  repair_timing -setup -skip_buffering -skip_pin_swap -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
 }
 
 # Hold every unchanged placed cell in place while the new and resized cells are legalized
