@@ -47,8 +47,9 @@ place: $(F)/3_4_timing.rpt
 # Rewrite a stage's stamp only when the content of its inputs or settings changes, so make reruns from that stage alone
 define stamp
 	@mkdir -p $(@D)/logs
-	@{ sha256sum $(2); $(foreach v,$(3),echo '$(v)=$($(v))';) } | sha256sum > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "flow: $(1) inputs changed"; fi
+	@new=$@.$$$$.new; \
+	{ sha256sum $(2); $(foreach v,$(3),echo '$(v)=$($(v))';) } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: $(1) inputs changed"; fi
 endef
 
 # Synthesis
