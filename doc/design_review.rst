@@ -251,3 +251,10 @@ cycles). None changes the pipeline, its latency or the function at the ports.
      - rtl check of run 23: the match selection's ``mode`` register had no partner after one-hot
        recoding
      - rtl check and equiv of the closure run
+   * - ``scheme_select``: the staged and encoded entry registers store only the bits that can
+       change; a copy symbol's first bit and odd length, the high sums' sign bits and the byte
+       length are constants outside them
+     - rtl check of run 31: 96 registers of ``scheme_select`` differing, all through 40
+       clock-gated flops without reset that only ever load 1; synthesis tied them, the RTL held
+       an unknown until the first load
+     - rtl check of run 35, every bench run
