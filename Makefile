@@ -233,15 +233,20 @@ views: $(F)/views/sldc_enc.lef
 signoff: $(F)/6_final.gds $(F)/views/sldc_enc.lef
 	$(MAKE) -j2 signoff-frozen signoff-eco
 
+# Each sign-off run records its figures in runs/signoff.csv, and its own checks run whatever its verdict.
 signoff-frozen:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/sldc_enc
-	$(MAKE) -j1 -k own-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/sldc_enc || status=$$?; \
+	$(MAKE) -j1 -k own-checks || status=1; \
+	exit $$status
 
 signoff-eco:
 	$(MAKE) -j1 eco
 	$(MAKE) -j1 ECO=1 views
-	signoff run signoff/sldc_enc_eco.toml --out build/signoff/sldc_enc_eco
-	$(MAKE) -j1 -k ECO=1 eco-checks
+	status=0; \
+	signoff run signoff/sldc_enc_eco.toml --record --out build/signoff/sldc_enc_eco || status=$$?; \
+	$(MAKE) -j1 -k ECO=1 eco-checks || status=1; \
+	exit $$status
 
 # Own checks
 check-floorplan: $(F)/3_3_place.odb
