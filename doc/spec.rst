@@ -689,9 +689,12 @@ As built, each tree is the tree builder's H-tree from the die centre; the plan's
 the spine is not built. The strips' clock pins are taken off the clock while the tree is
 built, and each strip is then clocked by a ``sg13g2_buf_8`` on the net that drives the nearest
 leaf buffer, so no macro tree and no balancing delay is built. Every clock buffer drives at
-most 8 sinks: a gated branch with more gets copies of its root buffer on the same input. After
-routing, every leaf buffer whose sinks spread over more than 100 um (half-perimeter) is split
-the same way, which keeps the clock pin slew under 150 ps at the typical corner.
+most 8 sinks: a gated branch with more gets copies of its root buffer on the same input, and
+every clock gate that then drives more than one buffer drives a ``sg13g2_buf_16`` placed beside
+it instead. The tree builder balances the register tree against the gated branches with four or
+five delay buffers at its root. Leaf buffers whose sinks spread wide are not split after
+routing, so a few branches exceed the 150 ps clock pin slew at the typical corner (see the
+README's open items).
 
 Scan and clock gating
 ---------------------
@@ -732,9 +735,8 @@ replaced by cells of the updated library that compute the same function:
 The new cells take the original's place and the free sites beside it, with every other cell
 locked while they are legalized. Only the nets whose pins changed lose their wires; they are
 routed again by incremental global routing and detailed routing. The routed repair then runs on
-the updated kit's Liberty and extraction, and also puts a ``sg13g2_buf_16`` at the output of
-every clock gate that drives two root buffers, followed by fill, extraction and GDS, as for the
-frozen design. Pins, outline, grid and the placement of every cell that the ECO does not
+the updated kit's Liberty and extraction, followed by fill, extraction and GDS, as for the
+frozen design. The clock tree is the frozen layout's. Pins, outline, grid and the placement of every cell that the ECO does not
 replace or move are the frozen layout's, which the ECO's sign-off checks. ``make check-eco-rules`` proves each rule on the cell functions and checks that
 every cone was rewired by one of them, and the ECO's sign-off configuration proves the final
 netlist equal to the frozen one.

@@ -95,5 +95,19 @@ puts ""
 lassign [dict get $figures after clk_core,max] core_after
 lassign [dict get $figures before clk_core,max] core_before
 set elapsed [expr {[clock seconds] - $start}]
-puts [format "%s: PASS (report) clk_core setup WNS %.3f ns before, %.3f ns after; parasitics %s; %s; %d s" \
-  $script $core_before $core_after $kind $method $elapsed]
+
+# Fail on any negative slack with the raised capacitance
+set short {}
+foreach {clock side corner} $checks {
+  lassign [dict get $figures after $clock,$side] wns_after
+  if {$wns_after < 0} {
+    lappend short [format "%s %s at %s %.3f ns" $clock [expr {$side eq "max" ? "setup" : "hold"}] $corner $wns_after]
+  }
+}
+set verdict [expr {[llength $short] ? "FAIL" : "PASS"}]
+if {[llength $short]} {
+  puts "$script: negative with the raised capacitance: [join $short {, }]"
+}
+puts [format "%s: %s clk_core setup WNS %.3f ns before, %.3f ns after; parasitics %s; %s; %d s" \
+  $script $verdict $core_before $core_after $kind $method $elapsed]
+exit [expr {[llength $short] ? 1 : 0}]
