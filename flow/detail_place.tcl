@@ -5,14 +5,12 @@ open_stage 3_2_stitch.odb
 # Free the scan enable
 free_scan_enable
 
-# Buffer the ports, and repair slew, capacitance, fanout and long wires
-# scan_mode is freed for this, because neither command touches a net under case analysis: left to
-# its port, the net crossed the die with 49 antenna diodes and 1.7 ns of slew in run 34.
-unset_case_analysis [get_ports scan_mode]
+# Buffer the ports
 buffer_ports
+
+# Repair slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup at the slow corner
 if {$::env(PLACE_REPAIR_TIMING)} {
