@@ -64,8 +64,7 @@ layout, in a folder of its own (the stage with ``REPAIR_INPUT=5_3_repair``). It 
 violations on its own wire model, inserted 4 buffers and 13 hold buffers and routed 108 nets
 again, and the extracted result kept the same 71 pins: the ``scan_mode`` net, which it cannot
 see, and the pins at 1.06 to 1.17 ns, which it sized against a margin of 10% on its own model.
-So the round was not added to the flow. Instead ``scan_mode`` is freed for port buffering and
-repair at placement, as ``scan_en`` already was, and the routed repair keeps 30% of slew margin.
+So the round was not added to the flow.
 
 Clock checks. The port register over the skew bar is ``u_bank_arbiter.write_data[87]``, the
 last flop of scan chain 3, which drives ``scan_out[3]``. It is not behind a clock gate: its
@@ -90,3 +89,35 @@ rtl check, which now pass; equivalence with the frozen netlist, the frozen check
 and DRC pass, and setup misses by 0.484 ns (105 endpoints), from channel 2's request word into
 comparator array 0's operand register, where run 32 missed by 1.018 ns. The ECO's hold
 (+0.072 ns at the fast corner by the flow's report) passes at every corner.
+
+Run 39: scan_mode repaired at placement
+---------------------------------------
+
+Commit d6da407 freed ``scan_mode`` for port buffering and ``repair_design`` in detailed
+placement, as ``scan_en`` already was, and raised the routed repair's slew margin from 10% to
+30%. ``make signoff`` at commit cf1dd82 (that flow) ran from an empty build folder. The sign-off
+of the frozen layout gave, before it was stopped during DRC:
+
+=============================  =========================  =========================
+figure                          run 34                     run 39
+=============================  =========================  =========================
+setup, func, slow               +0.088 ns                  -0.419 ns, 12 endpoints
+slew over 1 ns, slow            71 pins                    60 pins (worst 1.598 ns)
+slew over 1 ns, typical, fast   0 pins                     7 pins
+clock pin slew, typical         467.43 ps, 25 pins         471.14 ps, 33 pins
+port-register skew              0.657 ns, 1 register       passes
+rtl check                       passes                     passes
+=============================  =========================  =========================
+
+The worst setup path runs from channel 2's request word into its decision-entry clock gates,
+the class of run 30. The slew gain was small and setup was lost, so the change was taken back
+(commit 3bb98a4) and the flow is that of release 1.0. Run 39's ECO was not reached.
+
+Release 1.0: sign-off of runs 34 and 36 (runs 40 and 41)
+--------------------------------------------------------
+
+The databases of runs 34 and 36 were signed off again, unchanged, with the open-items list of
+commit 3bb98a4 and ``--record``: ``signoff run signoff/sldc_enc.toml --record`` (run 40) and
+``signoff run signoff/sldc_enc_eco.toml --record`` (run 41), the latter with the ECO
+configuration's frozen-placement exceptions that ``scripts/eco_except.py`` wrote for run 36.
+``signoff run --release`` was not run, because its bars admit no open item.

@@ -32,3 +32,11 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 31,run 30,full sign-off,-0.356,-15.45,,0.070,0,0,,14_closure.rst,signoff run --record: SIGNOFF OPEN; DRC 0 markers and LVS clean; IR 0.635%; power 110.4 mW; open: setup; 53 slew pins; clock slew and port skew; rtl check 96 registers
 32,ECO of run 30 (flow d3ff46c),"replacement, routed repair on the updated kit, finish and GDS",-1.018,-13.98,,-0.100,0,0,,15_eco.rst,"1,181 banned instances replaced by 2,362 cells; 3,087 nets rerouted; 62 clock gates buffered; insertion 3.094 ns"
 33,run 32,full sign-off of the ECO,-1.018,-13.98,,-0.100,0,0,,15_eco.rst,"signoff run signoff/sldc_enc_eco.toml --record: SIGNOFF OPEN; equiv with the frozen netlist, frozen placement, DRC 0 markers and LVS pass; IR 0.651%; power 112.3 mW"
+34,RTL a62f020 (flow eea09f8),"make signoff from an empty build folder: synthesis to GDS and views",0.088,0.00,0.669,0.017,0,0,1556088,16_release.rst,"clock-gate output buffers in the tree stage; SDC read after clock wire estimates; hold repair keeps 0.3 ns of setup; routed repair to +0.15 ns; 66 minutes to GDS on 8 threads"
+35,run 34,full sign-off in make signoff,0.088,0.00,0.669,0.017,0,0,1556088,16_release.rst,"SIGNOFF FAIL on pending rows for setup and the rtl check, which pass, and on the record; slew 71 pins, clock pin slew 467 ps, port skew 0.657 ns; own checks run afterwards: insertion 2.910 ns, kit margin 8 paths, 261 density bins"
+36,ECO of run 34 (flow eea09f8),"replacement, routed repair on the updated kit, finish and GDS",-0.484,-14.25,,0.072,0,0,1560600,16_release.rst,"1,211 banned instances replaced by 2,422 cells; 4,380 nets touched; 21 cells moved by the repair"
+37,run 36,full sign-off of the ECO in make signoff,-0.484,-14.25,,0.072,0,0,1560600,16_release.rst,"SIGNOFF FAIL on pending rows for hold and the rtl check, which pass, and on the record; own checks afterwards: banned 0, rules, kit update and scan shift pass, insertion 3.056 ns, 74 density bins"
+38,run 34 (5_3_repair),second routed repair round,,,,,,,,16_release.rst,"15 slew violations found on the repair's own model, 4 buffers and 13 hold buffers; extracted slew pins unchanged at 71; not kept"
+39,RTL a62f020 (flow cf1dd82),"make signoff from an empty build folder, stopped during sign-off's DRC",-0.419,-1.535,,,0,,,16_release.rst,"scan_mode repaired at placement and 30% routed slew margin: 60 slew pins, port skew met, setup missed on 12 endpoints; taken back"
+40,run 34,"full sign-off, release 1.0",0.088,0.00,0.669,0.017,0,0,1556088,16_release.rst,"signoff run signoff/sldc_enc.toml --record with the corrected open items"
+41,run 36,"full sign-off of the ECO, release 1.0",-0.484,-14.25,,0.072,0,0,1560600,16_release.rst,"signoff run signoff/sldc_enc_eco.toml --record with the corrected open items"

@@ -46,7 +46,7 @@ slew, the clock checks, insertion and density.
 | Slew, capacitance, fanout | Liberty and SDC limits | 71 pins over 1 ns at the slow corner (missed); capacitance and fanout met | 84 pins over 1 ns at the slow corner (missed) |
 | Clock pin slew, typical corner | at most 150 ps | 467.43 ps at 25 pins (missed) | 511.52 ps at 26 pins (missed) |
 | Port-register skew | within 0.5 ns of the mean | 0.657 ns at 1 of 180 registers (missed) | 0.719 ns at 1 of 180 registers (missed) |
-| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.910 ns (missed), clk_fmt 0.854 ns | ECO_INSERTION |
+| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.910 ns (missed), clk_fmt 0.854 ns | clk_core 3.056 ns (missed), clk_fmt 0.874 ns |
 | Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.599% (7.19 mV) | ECO_IR |
 | Power, workload at 133 MHz, typical corner | | 111.3 mW | 112.8 mW |
 | rtl check against the RTL | pass | met | met |
@@ -54,13 +54,13 @@ slew, the clock checks, insertion and density.
 | Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,211 | 0 |
 | Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | 8 of 36,891 paths short, worst 0.319 ns (missed) | not applicable |
 | Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | -0.200 ns (missed) | the ECO's own setup above |
-| Local density, spine and around banned cells | under 70% | 261 bins of 50 um over (missed) | ECO_DENSITY |
+| Local density, spine and around banned cells | under 70% | 261 bins of 50 um over (missed) | 74 spine bins over (missed) |
 | Cell count, depth 8 | about 31,000 (plan) | 57,869 logic cells at synthesis (11,911 flops) | |
 | Utilization | 52% at start | 51.81% at start, 68.24% routed | ECO_UTIL |
 | Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | 0 markers, main and extra rules (density not checked) |
 | LVS | clean | clean | clean |
-| Scan shift through all eight chains | every flop | passes, 11,911 flops | ECO_SCAN |
+| Scan shift through all eight chains | every flop | passes, 11,911 flops | passes |
 | Four-state simulation, no unknown control output after reset | none | passes on the RTL and the synthesized netlist | not run |
 
 The timing figures are sign-off's. Runs 34 to 41 are described in `runs/16_release.rst`, the
@@ -101,10 +101,14 @@ This runs `make test`: the sign-off command's lock, design, bench, coverage and 
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
 and scan target check. From a clean clone with an empty build folder it passed in 725 seconds
 (12 minutes) at commit 39cfc1f, beside other runs on the same machine. `make signoff` builds
-every stage of the frozen design to GDS and views, signs it off with its own checks, then
-builds the ECO from the frozen layout (`make eco`) with its views, signs it off with
-`signoff/sldc_enc_eco.toml` and runs the ECO's own checks. The stages save a database each
-and rerun only when the content of their inputs changes.
+every stage of the frozen design to GDS and views, then runs two branches side by side: the
+frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
+(`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
+checks. From an empty build folder it reached the frozen GDS in 66 minutes and the ECO's in
+another 40 on 8 threads; each sign-off run takes about an hour, most of it DRC. The stages save
+a database each and rerun only when the content of their inputs changes. Commit the updated
+`runs/signoff.csv` and `signoff/sldc_enc_eco.toml` (its frozen-placement exceptions, written by
+`scripts/eco_except.py`) after such a run.
 
 | Target | What it builds or checks |
 |---|---|
