@@ -121,3 +121,22 @@ commit 3bb98a4 and ``--record``: ``signoff run signoff/sldc_enc.toml --record`` 
 ``signoff run signoff/sldc_enc_eco.toml --record`` (run 41), the latter with the ECO
 configuration's frozen-placement exceptions that ``scripts/eco_except.py`` wrote for run 36.
 ``signoff run --release`` was not run, because its bars admit no open item.
+
+Both ended SIGNOFF OPEN, with every failing item under a row of ``signoff/pending``:
+
+================  =============================================  ==============================================
+run               passes                                         open
+================  =============================================  ==============================================
+40 (frozen)       27 checks, among them setup (+0.088 ns), hold  electrical (slew, 71 pins), clocks (clock pin
+                  (+0.017 ns), rtl, equiv, crossings, IR drop    slew 467.43 ps, port skew 0.657 ns)
+                  (0.599%), power (111.3 mW), DRC, LVS
+41 (ECO)          27 checks, among them hold, equiv with the     slack (setup -0.484 ns), electrical, clocks
+                  frozen netlist, frozen, IR drop (0.613%),
+                  DRC, LVS
+================  =============================================  ==============================================
+
+The own checks of runs 34 and 36 (scan shift, four-state, insertion, kit margin, setup with
+raised capacitance, outline, density; for the ECO banned cells, rules, kit update, insertion,
+scan shift, density) ran on the same databases; their misses are rows of ``signoff/pending``.
+CI (``bash .ci/run`` with an empty HOME, clean clone) passed in 714 s at commit 47eb114,
+beside the two sign-off runs.

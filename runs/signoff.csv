@@ -3,33 +3,33 @@ sldc_enc,bench_aggregate_bytes_per_kcycle,2101
 sldc_enc,bench_cycles,6208
 sldc_enc,bench_single_bytes_per_kcycle,1000
 sldc_enc,bench_stall_others_bytes_per_kcycle,2027
-sldc_enc,cell_area_um2,1.57031e+06
+sldc_enc,cell_area_um2,1.55609e+06
 sldc_enc,core_area_um2,3.40906e+06
 sldc_enc,die_area_um2,3.46663e+06
-sldc_enc,excepted_endpoints,4186
+sldc_enc,excepted_endpoints,4184
 sldc_enc,exceptions,20
-sldc_enc,hold_slack_ns,0.069554
+sldc_enc,hold_slack_ns,0.01675
 sldc_enc,max_delays_ns,47.5
 sldc_enc,period_ns,7.5
-sldc_enc,power_mw,110.415
-sldc_enc,setup_slack_ns,-0.356017
-sldc_enc,synth_cells,122598
-sldc_enc,timed_endpoints,52024
-sldc_enc,wire_length_um,5.18849e+06
+sldc_enc,power_mw,111.347
+sldc_enc,setup_slack_ns,0.08806
+sldc_enc,synth_cells,121406
+sldc_enc,timed_endpoints,52023
+sldc_enc,wire_length_um,5.26915e+06
 sldc_enc_eco,bench_aggregate_bytes_per_kcycle,2101
 sldc_enc_eco,bench_cycles,6208
 sldc_enc_eco,bench_single_bytes_per_kcycle,1000
 sldc_enc_eco,bench_stall_others_bytes_per_kcycle,2027
-sldc_enc_eco,cell_area_um2,1.57909e+06
+sldc_enc_eco,cell_area_um2,1.56055e+06
 sldc_enc_eco,core_area_um2,3.40906e+06
 sldc_enc_eco,die_area_um2,3.46663e+06
-sldc_enc_eco,excepted_endpoints,4186
+sldc_enc_eco,excepted_endpoints,4184
 sldc_enc_eco,exceptions,20
-sldc_enc_eco,hold_slack_ns,-0.09979
+sldc_enc_eco,hold_slack_ns,0.071929
 sldc_enc_eco,max_delays_ns,47.5
 sldc_enc_eco,period_ns,7.5
-sldc_enc_eco,power_mw,112.253
-sldc_enc_eco,setup_slack_ns,-1.01829
-sldc_enc_eco,synth_cells,88746
-sldc_enc_eco,timed_endpoints,52024
-sldc_enc_eco,wire_length_um,5.21745e+06
+sldc_enc_eco,power_mw,112.839
+sldc_enc_eco,setup_slack_ns,-0.483943
+sldc_enc_eco,synth_cells,87415
+sldc_enc_eco,timed_endpoints,52023
+sldc_enc_eco,wire_length_um,5.28426e+06

@@ -46,1238 +46,1236 @@ start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the listed instances are the banned cells that the kit update removes, replaced cone by cone by flow/eco_replace.py, then the cells that the routed repair resized and moved for the raised capacitance"
 except = [
-  "_108142_",
-  "_108144_",
-  "_108157_",
-  "_108182_",
-  "_108195_",
-  "_108211_",
-  "_108235_",
-  "_108257_",
-  "_108337_",
-  "_108396_",
-  "_108406_",
-  "_108425_",
-  "_108427_",
-  "_108453_",
-  "_108483_",
-  "_108491_",
-  "_108505_",
+  "_106904_",
+  "_106911_",
+  "_106919_",
+  "_106928_",
+  "_106934_",
+  "_106941_",
+  "_106946_",
+  "_107011_",
+  "_107031_",
+  "_107037_",
+  "_107055_",
+  "_107061_",
+  "_107129_",
+  "_107215_",
+  "_107313_",
+  "_107317_",
+  "_107341_",
+  "_107369_",
+  "_107457_",
+  "_107478_",
+  "_107497_",
+  "_107508_",
+  "_107764_",
+  "_107766_",
+  "_107768_",
+  "_107770_",
+  "_107853_",
+  "_108422_",
+  "_108445_",
+  "_108450_",
   "_108529_",
-  "_108537_",
-  "_108633_",
-  "_108641_",
-  "_108653_",
-  "_108660_",
-  "_108680_",
-  "_108686_",
-  "_108694_",
-  "_108703_",
-  "_108711_",
-  "_108732_",
-  "_108738_",
-  "_108743_",
-  "_108748_",
-  "_108767_",
-  "_108776_",
-  "_108782_",
-  "_109946_",
-  "_109951_",
-  "_109959_",
-  "_109969_",
-  "_109974_",
-  "_109981_",
-  "_109986_",
-  "_110050_",
-  "_110063_",
-  "_110069_",
-  "_110088_",
-  "_110094_",
-  "_110164_",
-  "_110209_",
-  "_110259_",
-  "_110301_",
-  "_110334_",
-  "_110361_",
-  "_110447_",
-  "_110467_",
-  "_110471_",
-  "_110497_",
-  "_110756_",
-  "_110758_",
-  "_110760_",
-  "_110762_",
-  "_110800_",
-  "_110955_",
-  "_110974_",
-  "_110982_",
-  "_110993_",
-  "_111036_",
-  "_112071_",
-  "_112076_",
-  "_112087_",
-  "_112158_",
-  "_115335_",
-  "_115360_",
-  "_115378_",
-  "_115401_",
-  "_115414_",
-  "_115423_",
-  "_115431_",
-  "_115444_",
-  "_115464_",
-  "_115472_",
-  "_115484_",
-  "_115515_",
-  "_115523_",
-  "_115529_",
-  "_115537_",
-  "_115550_",
-  "_115557_",
-  "_115563_",
-  "_115571_",
-  "_115584_",
-  "_115589_",
-  "_115598_",
-  "_115605_",
-  "_116031_",
-  "_116033_",
-  "_116038_",
-  "_116042_",
-  "_117889_",
-  "_117891_",
-  "_117917_",
-  "_117925_",
-  "_117945_",
-  "_117953_",
-  "_117970_",
-  "_117979_",
-  "_120150_",
-  "_120158_",
-  "_120164_",
-  "_120174_",
-  "_120235_",
-  "_120458_",
-  "_120462_",
-  "_120470_",
-  "_120842_",
-  "_120844_",
-  "_120851_",
-  "_120853_",
-  "_120855_",
-  "_121563_",
-  "_122405_",
-  "_122413_",
-  "_122419_",
-  "_122590_",
-  "_122592_",
-  "_122594_",
-  "_122596_",
-  "_122748_",
-  "_122774_",
-  "_122859_",
-  "_122870_",
-  "_122920_",
-  "_123303_",
-  "_123306_",
-  "_124869_",
-  "_124886_",
-  "_124916_",
-  "_124929_",
-  "_126382_",
-  "_126455_",
-  "_126707_",
-  "_126866_",
-  "_126905_",
-  "_127086_",
-  "_127090_",
-  "_127197_",
-  "_127256_",
-  "_127464_",
-  "_127468_",
-  "_127489_",
-  "_127499_",
-  "_127509_",
-  "_127518_",
-  "_127524_",
-  "_127530_",
-  "_127590_",
-  "_127596_",
-  "_127613_",
-  "_127617_",
-  "_127695_",
-  "_127701_",
-  "_127703_",
-  "_127709_",
-  "_127967_",
-  "_127969_",
-  "_127976_",
-  "_127978_",
-  "_127980_",
-  "_128008_",
-  "_128022_",
-  "_128048_",
-  "_128050_",
+  "_108531_",
+  "_108533_",
+  "_108535_",
+  "_108574_",
+  "_109061_",
+  "_109607_",
+  "_109620_",
+  "_109626_",
+  "_109638_",
+  "_109678_",
+  "_109695_",
+  "_109730_",
+  "_109778_",
+  "_109806_",
+  "_109854_",
+  "_109895_",
+  "_109923_",
+  "_109926_",
+  "_109939_",
+  "_109945_",
+  "_109993_",
+  "_110378_",
+  "_110391_",
+  "_110396_",
+  "_110413_",
+  "_112477_",
+  "_112497_",
+  "_112516_",
+  "_112534_",
+  "_112549_",
+  "_112560_",
+  "_112568_",
+  "_112574_",
+  "_112591_",
+  "_112599_",
+  "_112605_",
+  "_112629_",
+  "_112636_",
+  "_112643_",
+  "_112649_",
+  "_112663_",
+  "_112670_",
+  "_112676_",
+  "_112682_",
+  "_112696_",
+  "_112705_",
+  "_112715_",
+  "_112724_",
+  "_113161_",
+  "_113164_",
+  "_113166_",
+  "_113168_",
+  "_113314_",
+  "_113363_",
+  "_113423_",
+  "_113470_",
+  "_113504_",
+  "_115013_",
+  "_115385_",
+  "_115413_",
+  "_115419_",
+  "_115424_",
+  "_115429_",
+  "_115445_",
+  "_115499_",
+  "_115516_",
+  "_117655_",
+  "_117663_",
+  "_117669_",
+  "_117679_",
+  "_117744_",
+  "_117963_",
+  "_117965_",
+  "_117971_",
+  "_118882_",
+  "_118885_",
+  "_118888_",
+  "_118891_",
+  "_118969_",
+  "_118980_",
+  "_119063_",
+  "_119072_",
+  "_119105_",
+  "_119119_",
+  "_119135_",
+  "_119166_",
+  "_119201_",
+  "_119522_",
+  "_119928_",
+  "_120163_",
+  "_120280_",
+  "_120611_",
+  "_120632_",
+  "_120644_",
+  "_120656_",
+  "_122109_",
+  "_122197_",
+  "_122459_",
+  "_122639_",
+  "_122679_",
+  "_122928_",
+  "_123235_",
+  "_123237_",
+  "_123244_",
+  "_123246_",
+  "_123248_",
+  "_123538_",
+  "_123540_",
+  "_123556_",
+  "_123564_",
+  "_123566_",
+  "_123570_",
+  "_123577_",
+  "_123805_",
+  "_123807_",
+  "_123814_",
+  "_123816_",
+  "_123818_",
+  "_124099_",
+  "_124113_",
+  "_124137_",
+  "_124139_",
+  "_124143_",
+  "_124145_",
+  "_124149_",
+  "_124153_",
+  "_124617_",
+  "_124724_",
+  "_124819_",
+  "_125051_",
+  "_125823_",
+  "_125827_",
+  "_125920_",
+  "_125926_",
+  "_125931_",
+  "_125938_",
+  "_125960_",
+  "_125972_",
+  "_125986_",
+  "_126049_",
+  "_126471_",
+  "_126479_",
+  "_126485_",
+  "_126507_",
+  "_126532_",
+  "_126579_",
+  "_126765_",
+  "_126771_",
+  "_126778_",
+  "_126786_",
+  "_126791_",
+  "_126796_",
+  "_126798_",
+  "_126803_",
+  "_126805_",
+  "_126810_",
+  "_126812_",
+  "_126817_",
+  "_126819_",
+  "_126824_",
+  "_126826_",
+  "_126831_",
+  "_126833_",
+  "_126838_",
+  "_126840_",
+  "_126845_",
+  "_126847_",
+  "_126881_",
+  "_126883_",
+  "_126890_",
+  "_126892_",
+  "_126894_",
+  "_127211_",
+  "_127218_",
+  "_127233_",
+  "_127245_",
+  "_127247_",
+  "_127249_",
+  "_127253_",
+  "_127257_",
+  "_128013_",
+  "_128033_",
   "_128052_",
-  "_128054_",
-  "_128056_",
-  "_128060_",
-  "_128330_",
-  "_128388_",
-  "_128394_",
-  "_128526_",
-  "_128538_",
-  "_128571_",
-  "_128573_",
-  "_128575_",
-  "_128577_",
-  "_128579_",
-  "_129647_",
-  "_129659_",
-  "_129683_",
-  "_129685_",
-  "_129695_",
-  "_129705_",
-  "_129739_",
-  "_129773_",
-  "_129852_",
-  "_129880_",
-  "_129904_",
-  "_129927_",
-  "_129957_",
-  "_130271_",
-  "_130273_",
-  "_130280_",
-  "_130288_",
-  "_131272_",
-  "_131649_",
-  "_131661_",
-  "_131694_",
-  "_131696_",
-  "_131698_",
-  "_131700_",
-  "_131702_",
-  "_131763_",
-  "_131765_",
-  "_131772_",
-  "_131774_",
-  "_131776_",
-  "_133671_",
-  "_133676_",
-  "_133684_",
-  "_133694_",
-  "_133699_",
-  "_133707_",
-  "_133712_",
-  "_133717_",
-  "_133719_",
-  "_133724_",
-  "_133726_",
-  "_133731_",
-  "_133733_",
-  "_133738_",
-  "_133740_",
-  "_133745_",
-  "_133747_",
-  "_133752_",
-  "_133754_",
-  "_133759_",
-  "_133761_",
-  "_133766_",
-  "_133768_",
-  "_134032_",
-  "_134036_",
-  "_134039_",
-  "_134043_",
-  "_134074_",
-  "_134080_",
-  "_134536_",
-  "_134665_",
-  "_134800_",
-  "_134820_",
-  "_134826_",
-  "_134831_",
-  "_134836_",
-  "_134858_",
-  "_134871_",
-  "_134881_",
-  "_135863_",
-  "_135969_",
-  "_136015_",
-  "_136018_",
-  "_136944_",
-  "_137244_",
-  "_137815_",
-  "_137833_",
-  "_137954_",
-  "_137968_",
-  "_137980_",
-  "_138290_",
-  "_138318_",
-  "_138346_",
-  "_139046_",
-  "_139286_",
-  "_139300_",
-  "_139361_",
-  "_140852_",
-  "_140911_",
-  "_141403_",
-  "_141445_",
-  "_141649_",
-  "_141767_",
-  "_141973_",
-  "_142003_",
-  "_142017_",
-  "_142028_",
-  "_142036_",
-  "_142100_",
-  "_142102_",
-  "_142107_",
-  "_142121_",
-  "_142126_",
-  "_142134_",
-  "_142138_",
-  "_142160_",
-  "_142981_",
-  "_143162_",
-  "_143177_",
-  "_143501_",
-  "_143507_",
-  "_143512_",
-  "_143519_",
-  "_143565_",
-  "_143589_",
-  "_143605_",
-  "_143619_",
-  "_144348_",
-  "_144353_",
-  "_144361_",
-  "_144371_",
-  "_144376_",
-  "_144384_",
-  "_144389_",
-  "_144394_",
-  "_144396_",
-  "_144401_",
-  "_144403_",
-  "_144408_",
-  "_144410_",
-  "_144415_",
-  "_144417_",
-  "_144422_",
-  "_144424_",
-  "_144429_",
-  "_144431_",
-  "_144436_",
-  "_144438_",
-  "_144443_",
-  "_144445_",
-  "_144794_",
-  "_144796_",
-  "_144798_",
-  "_144829_",
-  "_144895_",
-  "_144927_",
-  "_144929_",
-  "_144931_",
-  "_145355_",
-  "_146231_",
-  "_146249_",
-  "_146257_",
-  "_146263_",
-  "_146312_",
+  "_128073_",
+  "_128083_",
+  "_128110_",
+  "_128481_",
+  "_128601_",
+  "_128614_",
+  "_128620_",
+  "_128634_",
+  "_128764_",
+  "_128771_",
+  "_128794_",
+  "_128803_",
+  "_128924_",
+  "_129221_",
+  "_129279_",
+  "_129285_",
+  "_129324_",
+  "_129326_",
+  "_129333_",
+  "_129335_",
+  "_129337_",
+  "_129536_",
+  "_129540_",
+  "_129546_",
+  "_129561_",
+  "_129563_",
+  "_129565_",
+  "_129567_",
+  "_129573_",
+  "_129576_",
+  "_129582_",
+  "_130673_",
+  "_130679_",
+  "_130684_",
+  "_130691_",
+  "_130735_",
+  "_130760_",
+  "_130775_",
+  "_130791_",
+  "_132727_",
+  "_132752_",
+  "_132760_",
+  "_134522_",
+  "_134534_",
+  "_134542_",
+  "_134552_",
+  "_134617_",
+  "_134832_",
+  "_134837_",
+  "_134845_",
+  "_135140_",
+  "_135158_",
+  "_135166_",
+  "_135172_",
+  "_135446_",
+  "_135550_",
+  "_135558_",
+  "_135565_",
+  "_135635_",
+  "_135639_",
+  "_135658_",
+  "_135665_",
+  "_135684_",
+  "_135718_",
+  "_135721_",
+  "_136212_",
+  "_136214_",
+  "_136222_",
+  "_136228_",
+  "_136232_",
+  "_136665_",
+  "_136678_",
+  "_136708_",
+  "_136736_",
+  "_136748_",
+  "_136760_",
+  "_136765_",
+  "_136828_",
+  "_137903_",
+  "_138144_",
+  "_138156_",
+  "_138191_",
+  "_138218_",
+  "_138231_",
+  "_139743_",
+  "_139830_",
+  "_140271_",
+  "_140308_",
+  "_140694_",
+  "_141200_",
+  "_141202_",
+  "_141215_",
+  "_141221_",
+  "_141228_",
+  "_141248_",
+  "_141267_",
+  "_141644_",
+  "_141646_",
+  "_141648_",
+  "_141664_",
+  "_141721_",
+  "_142326_",
+  "_142333_",
+  "_142341_",
+  "_142350_",
+  "_142356_",
+  "_142364_",
+  "_142369_",
+  "_142374_",
+  "_142376_",
+  "_142381_",
+  "_142383_",
+  "_142388_",
+  "_142390_",
+  "_142395_",
+  "_142397_",
+  "_142402_",
+  "_142404_",
+  "_142409_",
+  "_142411_",
+  "_142416_",
+  "_142418_",
+  "_142423_",
+  "_142425_",
+  "_142479_",
+  "_142786_",
+  "_143349_",
+  "_143399_",
+  "_143566_",
+  "_145034_",
+  "_145042_",
+  "_145048_",
+  "_145058_",
+  "_145119_",
+  "_145123_",
+  "_145337_",
+  "_145339_",
+  "_145345_",
+  "_145924_",
+  "_145975_",
+  "_146010_",
+  "_146019_",
+  "_146027_",
+  "_146037_",
+  "_146069_",
+  "_146095_",
+  "_146103_",
+  "_146120_",
+  "_146265_",
+  "_146277_",
+  "_146321_",
+  "_146360_",
+  "_146394_",
+  "_146407_",
+  "_146417_",
   "_146430_",
-  "_146438_",
-  "_146444_",
-  "_147348_",
-  "_147356_",
-  "_147362_",
-  "_147372_",
-  "_147437_",
-  "_147657_",
-  "_147661_",
-  "_147669_",
-  "_147736_",
-  "_148242_",
-  "_148246_",
-  "_148262_",
-  "_148332_",
-  "_148336_",
-  "_148343_",
-  "_148370_",
-  "_149208_",
-  "_149237_",
-  "_149355_",
-  "_149956_",
-  "_150787_",
-  "_150807_",
-  "_150854_",
-  "_150872_",
-  "_152386_",
-  "_152482_",
-  "_152756_",
-  "_152951_",
-  "_152971_",
-  "_153313_",
-  "_153426_",
-  "_153438_",
-  "_153517_",
-  "_153572_",
-  "_153578_",
-  "_153617_",
-  "_153742_",
-  "_153798_",
-  "_153886_",
-  "_153922_",
-  "_153930_",
-  "_153949_",
-  "_153998_",
-  "_154041_",
-  "_154043_",
-  "_154050_",
-  "_154052_",
-  "_154054_",
-  "_154223_",
-  "_154228_",
-  "_154234_",
-  "_154244_",
-  "_154254_",
-  "_154261_",
-  "_154263_",
-  "_154265_",
-  "_154267_",
-  "_154588_",
-  "_154712_",
-  "_154904_",
-  "_154906_",
-  "_154911_",
-  "_154913_",
-  "_154918_",
-  "_154920_",
-  "_154925_",
-  "_154927_",
-  "_154932_",
-  "_154934_",
-  "_154939_",
-  "_154941_",
-  "_154946_",
-  "_154948_",
-  "_154953_",
-  "_154955_",
-  "_155052_",
-  "_155059_",
-  "_155077_",
-  "_155084_",
-  "_155243_",
-  "_155245_",
-  "_155247_",
-  "_155330_",
-  "_155332_",
-  "_155591_",
-  "_155607_",
-  "_155617_",
-  "_155652_",
-  "_156125_",
-  "_156625_",
-  "_156635_",
-  "_156641_",
-  "_156649_",
-  "_156676_",
-  "_156711_",
-  "_156717_",
-  "_156725_",
-  "_156755_",
-  "_157252_",
-  "_157268_",
-  "_157286_",
-  "_157293_",
-  "_157323_",
-  "_157359_",
-  "_157400_",
-  "_157433_",
-  "_158155_",
-  "_158544_",
-  "_158553_",
-  "_160083_",
-  "_160188_",
-  "_160667_",
-  "_160701_",
-  "_160964_",
-  "_161028_",
-  "_161703_",
-  "_161711_",
-  "_161725_",
-  "_161735_",
-  "_161847_",
-  "_161862_",
-  "_161879_",
-  "_161887_",
-  "_161916_",
-  "_161925_",
-  "_162015_",
-  "_162160_",
-  "_162167_",
-  "_162176_",
-  "_162187_",
-  "_162199_",
-  "_162277_",
-  "_162283_",
-  "_162288_",
-  "_162290_",
-  "_162295_",
-  "_162297_",
-  "_162302_",
-  "_162304_",
-  "_162309_",
-  "_162311_",
-  "_162316_",
-  "_162318_",
-  "_162323_",
-  "_162325_",
-  "_162330_",
-  "_162332_",
-  "_162337_",
-  "_162339_",
-  "_162372_",
-  "_162411_",
-  "_162415_",
-  "_162455_",
-  "_162463_",
-  "_162479_",
-  "_162481_",
-  "_162544_",
-  "_162579_",
-  "_162614_",
-  "_162670_",
-  "_162742_",
-  "_162804_",
-  "_162827_",
-  "_162855_",
-  "_162859_",
-  "_162865_",
-  "_162875_",
-  "_162878_",
-  "_162900_",
-  "_162918_",
-  "_162952_",
-  "_162955_",
-  "_163023_",
-  "_163036_",
-  "_163052_",
-  "_163156_",
-  "_163164_",
-  "_163169_",
-  "_163175_",
-  "_163185_",
-  "_163195_",
-  "_163197_",
-  "_163199_",
-  "_163201_",
-  "_163205_",
-  "_163217_",
-  "_163667_",
-  "_163730_",
-  "_163770_",
-  "_163841_",
-  "_163871_",
-  "_163873_",
-  "_163896_",
-  "_163898_",
-  "_164289_",
-  "_164342_",
+  "_146700_",
+  "_146747_",
+  "_147635_",
+  "_148012_",
+  "_148034_",
+  "_148061_",
+  "_149555_",
+  "_149653_",
+  "_150081_",
+  "_150133_",
+  "_150410_",
+  "_150468_",
+  "_150563_",
+  "_150572_",
+  "_150765_",
+  "_150767_",
+  "_150989_",
+  "_151009_",
+  "_151036_",
+  "_151043_",
+  "_151064_",
+  "_151225_",
+  "_151246_",
+  "_151262_",
+  "_151341_",
+  "_151362_",
+  "_151391_",
+  "_151398_",
+  "_151407_",
+  "_151414_",
+  "_151484_",
+  "_151493_",
+  "_151502_",
+  "_151504_",
+  "_151509_",
+  "_151511_",
+  "_151516_",
+  "_151518_",
+  "_151523_",
+  "_151525_",
+  "_151530_",
+  "_151532_",
+  "_151537_",
+  "_151539_",
+  "_151544_",
+  "_151546_",
+  "_151551_",
+  "_151553_",
+  "_151556_",
+  "_151789_",
+  "_151796_",
+  "_151811_",
+  "_151815_",
+  "_151830_",
+  "_151838_",
+  "_151851_",
+  "_151853_",
+  "_151873_",
+  "_152333_",
+  "_152450_",
+  "_152515_",
+  "_152585_",
+  "_152587_",
+  "_152589_",
+  "_152626_",
+  "_152628_",
+  "_152634_",
+  "_152644_",
+  "_152654_",
+  "_152656_",
+  "_152660_",
+  "_152662_",
+  "_152666_",
+  "_153103_",
+  "_153435_",
+  "_154065_",
+  "_154082_",
+  "_154084_",
+  "_154126_",
+  "_154133_",
+  "_154168_",
+  "_154186_",
+  "_154663_",
+  "_154679_",
+  "_154692_",
+  "_154704_",
+  "_154720_",
+  "_154734_",
+  "_154747_",
+  "_154757_",
+  "_154770_",
+  "_154836_",
+  "_154855_",
+  "_154899_",
+  "_155231_",
+  "_156210_",
+  "_156224_",
+  "_156302_",
+  "_157789_",
+  "_158299_",
+  "_158343_",
+  "_158622_",
+  "_158677_",
+  "_158921_",
+  "_159759_",
+  "_159765_",
+  "_159773_",
+  "_159782_",
+  "_159787_",
+  "_159792_",
+  "_159797_",
+  "_159799_",
+  "_159804_",
+  "_159806_",
+  "_159811_",
+  "_159813_",
+  "_159818_",
+  "_159820_",
+  "_159825_",
+  "_159827_",
+  "_159832_",
+  "_159834_",
+  "_159839_",
+  "_159841_",
+  "_159846_",
+  "_159848_",
+  "_160034_",
+  "_160054_",
+  "_160095_",
+  "_160097_",
+  "_160099_",
+  "_160101_",
+  "_160103_",
+  "_160460_",
+  "_160587_",
+  "_160617_",
+  "_160664_",
+  "_160694_",
+  "_161181_",
+  "_161326_",
+  "_161332_",
+  "_161411_",
+  "_161419_",
+  "_161473_",
+  "_161482_",
+  "_161491_",
+  "_161499_",
+  "_161564_",
+  "_161582_",
+  "_161600_",
+  "_161672_",
+  "_161681_",
+  "_161684_",
+  "_161771_",
+  "_161792_",
+  "_162096_",
+  "_162105_",
+  "_162156_",
+  "_162159_",
+  "_162203_",
+  "_162369_",
+  "_162380_",
+  "_162387_",
+  "_162397_",
+  "_162400_",
+  "_162410_",
+  "_162429_",
+  "_162588_",
+  "_162676_",
+  "_162807_",
+  "_162815_",
+  "_163375_",
+  "_163381_",
+  "_163492_",
+  "_163494_",
+  "_163550_",
+  "_163603_",
+  "_163637_",
+  "_163702_",
+  "_163706_",
+  "_163940_",
+  "_164035_",
+  "_164104_",
+  "_164207_",
+  "_164461_",
+  "_164523_",
+  "_164551_",
+  "_164636_",
+  "_164647_",
+  "_164710_",
+  "_164849_",
+  "_164857_",
+  "_164863_",
   "_164869_",
-  "_164875_",
-  "_164955_",
-  "_164968_",
-  "_165156_",
-  "_165187_",
-  "_165229_",
-  "_165246_",
-  "_165253_",
-  "_165260_",
-  "_165611_",
-  "_165626_",
-  "_165703_",
-  "_165834_",
-  "_166134_",
-  "_166174_",
+  "_164879_",
+  "_164889_",
+  "_164891_",
+  "_164895_",
+  "_164897_",
+  "_164901_",
+  "_164912_",
+  "_164916_",
+  "_164938_",
+  "_164978_",
+  "_164985_",
+  "_165088_",
+  "_165090_",
+  "_165109_",
+  "_165112_",
+  "_165159_",
+  "_165167_",
+  "_165181_",
+  "_165199_",
+  "_165237_",
+  "_165303_",
+  "_165367_",
+  "_165369_",
+  "_165377_",
+  "_165387_",
+  "_165418_",
+  "_165494_",
+  "_165509_",
+  "_165614_",
+  "_165616_",
+  "_166044_",
+  "_166059_",
+  "_166061_",
+  "_166175_",
+  "_166177_",
+  "_166179_",
+  "_166186_",
+  "_166188_",
+  "_166191_",
+  "_166195_",
+  "_166206_",
   "_166209_",
+  "_166213_",
   "_166215_",
-  "_166261_",
-  "_166274_",
-  "_166354_",
-  "_166367_",
-  "_166380_",
+  "_166247_",
+  "_166249_",
+  "_166251_",
+  "_166256_",
+  "_166303_",
+  "_166305_",
+  "_166307_",
+  "_166313_",
   "_166382_",
-  "_166566_",
-  "_166612_",
-  "_166622_",
-  "_166624_",
-  "_166629_",
-  "_166635_",
-  "_166645_",
-  "_166647_",
-  "_166657_",
-  "_166665_",
-  "_166669_",
-  "_166673_",
-  "_166732_",
-  "_166745_",
-  "_166840_",
-  "_166846_",
-  "_166857_",
-  "_166859_",
-  "_166867_",
-  "_166869_",
-  "_166894_",
-  "_166900_",
-  "_167084_",
-  "_167104_",
-  "_167220_",
-  "_167243_",
-  "_167268_",
-  "_167764_",
-  "_167766_",
-  "_167771_",
-  "_167773_",
-  "_167846_",
-  "_167848_",
-  "_167851_",
-  "_167855_",
-  "_167880_",
+  "_166386_",
+  "_166390_",
+  "_166394_",
+  "_166400_",
+  "_166404_",
+  "_166408_",
+  "_166412_",
+  "_166577_",
+  "_166861_",
+  "_166880_",
+  "_166926_",
+  "_166945_",
+  "_166964_",
+  "_167014_",
+  "_167018_",
+  "_167022_",
+  "_167026_",
+  "_167032_",
+  "_167036_",
+  "_167040_",
+  "_167044_",
+  "_167052_",
+  "_167056_",
+  "_167060_",
+  "_167064_",
+  "_167070_",
+  "_167074_",
+  "_167078_",
+  "_167082_",
+  "_167134_",
+  "_167136_",
+  "_167138_",
+  "_167141_",
+  "_167179_",
+  "_167324_",
+  "_167376_",
+  "_167536_",
+  "_167540_",
+  "_167565_",
+  "_167569_",
+  "_167577_",
+  "_167634_",
+  "_167653_",
+  "_167662_",
+  "_167669_",
+  "_167799_",
+  "_167818_",
+  "_167840_",
+  "_167859_",
   "_167882_",
-  "_167884_",
-  "_167886_",
-  "_167913_",
-  "_167916_",
-  "_167919_",
-  "_167925_",
-  "_167974_",
+  "_167901_",
+  "_168291_",
+  "_168319_",
+  "_168323_",
+  "_168326_",
+  "_168328_",
+  "_168330_",
+  "_168345_",
+  "_168347_",
+  "_168349_",
+  "_168351_",
+  "_168359_",
+  "_168366_",
+  "_168369_",
+  "_168376_",
+  "_168382_",
+  "_168591_",
+  "_168595_",
   "_168601_",
-  "_168620_",
+  "_168638_",
   "_168640_",
-  "_168712_",
-  "_168714_",
-  "_168730_",
-  "_168754_",
-  "_169055_",
-  "_169067_",
-  "_169097_",
-  "_169118_",
-  "_169269_",
-  "_169273_",
-  "_169276_",
-  "_169278_",
-  "_169280_",
-  "_169287_",
-  "_169295_",
-  "_169313_",
-  "_169315_",
-  "_169317_",
-  "_169320_",
-  "_169330_",
-  "_169336_",
-  "_169338_",
-  "_169373_",
-  "_169501_",
-  "_169774_",
-  "_169798_",
-  "_169817_",
-  "_169905_",
-  "_169924_",
-  "_169951_",
-  "_170055_",
-  "_170081_",
-  "_170085_",
-  "_170089_",
-  "_170093_",
-  "_170099_",
-  "_170103_",
-  "_170107_",
+  "_168642_",
+  "_168644_",
+  "_168696_",
+  "_168700_",
+  "_168709_",
+  "_168713_",
+  "_168717_",
+  "_168721_",
+  "_168727_",
+  "_168731_",
+  "_168735_",
+  "_168739_",
+  "_168751_",
+  "_168772_",
+  "_168837_",
+  "_168842_",
+  "_168886_",
+  "_169034_",
+  "_169045_",
+  "_169084_",
+  "_169086_",
+  "_169088_",
+  "_169090_",
+  "_169108_",
+  "_169395_",
+  "_169399_",
+  "_169405_",
+  "_169409_",
+  "_169413_",
+  "_169417_",
+  "_169421_",
+  "_169425_",
+  "_169433_",
+  "_169437_",
+  "_169441_",
+  "_169445_",
+  "_169451_",
+  "_169455_",
+  "_169459_",
+  "_169463_",
+  "_169507_",
+  "_169641_",
+  "_169880_",
+  "_169983_",
+  "_170002_",
+  "_170022_",
+  "_170097_",
+  "_170100_",
   "_170111_",
-  "_170133_",
-  "_170145_",
-  "_170203_",
-  "_170207_",
-  "_170233_",
-  "_170241_",
-  "_170288_",
-  "_170490_",
-  "_170529_",
-  "_170531_",
-  "_170533_",
-  "_170535_",
-  "_170975_",
-  "_171037_",
-  "_171056_",
-  "_171075_",
-  "_171527_",
-  "_171578_",
-  "_171580_",
-  "_171591_",
-  "_171595_",
-  "_171597_",
-  "_171599_",
+  "_170121_",
+  "_170143_",
+  "_170228_",
+  "_170247_",
+  "_170254_",
+  "_170261_",
+  "_170290_",
+  "_170308_",
+  "_170316_",
+  "_170318_",
+  "_170393_",
+  "_170416_",
+  "_170420_",
+  "_170424_",
+  "_170428_",
+  "_170434_",
+  "_170438_",
+  "_170442_",
+  "_170446_",
+  "_170457_",
+  "_170461_",
+  "_170465_",
+  "_170469_",
+  "_170475_",
+  "_170479_",
+  "_170483_",
+  "_170487_",
+  "_170497_",
+  "_170501_",
+  "_170505_",
+  "_170509_",
+  "_170515_",
+  "_170519_",
+  "_170523_",
+  "_170527_",
+  "_170584_",
+  "_170586_",
+  "_170588_",
+  "_170590_",
+  "_170595_",
+  "_170600_",
+  "_170602_",
+  "_170611_",
+  "_170615_",
+  "_170618_",
+  "_170620_",
+  "_170622_",
+  "_170628_",
+  "_170632_",
+  "_171473_",
+  "_171475_",
+  "_171477_",
+  "_171479_",
+  "_171548_",
+  "_171586_",
+  "_171590_",
+  "_171594_",
+  "_171598_",
+  "_171604_",
+  "_171608_",
+  "_171612_",
   "_171616_",
-  "_171650_",
-  "_172022_",
-  "_172026_",
-  "_172032_",
-  "_172036_",
-  "_172040_",
-  "_172044_",
-  "_172048_",
-  "_172052_",
-  "_172095_",
-  "_172097_",
-  "_172099_",
-  "_172101_",
-  "_172108_",
-  "_172113_",
-  "_172115_",
-  "_172126_",
-  "_172128_",
-  "_172130_",
-  "_172132_",
-  "_172139_",
-  "_172144_",
-  "_172146_",
-  "_172236_",
-  "_172240_",
-  "_172244_",
-  "_172248_",
-  "_172254_",
-  "_172258_",
-  "_172262_",
-  "_172266_",
-  "_172828_",
-  "_172832_",
-  "_172838_",
-  "_172842_",
-  "_172846_",
-  "_172850_",
-  "_172854_",
-  "_172858_",
-  "_172896_",
-  "_172898_",
-  "_172900_",
-  "_172902_",
-  "_172933_",
-  "_172937_",
-  "_172941_",
-  "_172945_",
-  "_172951_",
-  "_172955_",
-  "_172959_",
-  "_172963_",
-  "_172997_",
-  "_173001_",
-  "_173005_",
-  "_173009_",
-  "_173015_",
-  "_173019_",
-  "_173023_",
-  "_173027_",
-  "_173045_",
-  "_173049_",
-  "_173053_",
-  "_173057_",
-  "_173063_",
-  "_173067_",
-  "_173071_",
-  "_173075_",
-  "_173118_",
-  "_173168_",
-  "_173170_",
-  "_173172_",
-  "_173174_",
-  "_173192_",
-  "_173265_",
-  "_173319_",
-  "_173323_",
-  "_173329_",
-  "_173333_",
-  "_173337_",
-  "_173341_",
-  "_173345_",
-  "_173349_",
-  "_173420_",
-  "_173424_",
-  "_173428_",
-  "_173432_",
-  "_173438_",
-  "_173442_",
-  "_173446_",
-  "_173450_",
-  "_173588_",
-  "_173995_",
-  "_174103_",
-  "_174123_",
-  "_174143_",
-  "_174227_",
-  "_174229_",
-  "_174239_",
-  "_174243_",
-  "_174245_",
-  "_174247_",
-  "_174265_",
-  "_174288_",
-  "_174290_",
+  "_171725_",
+  "_171773_",
+  "_171802_",
+  "_171823_",
+  "_171842_",
+  "_172394_",
+  "_172399_",
+  "_172401_",
+  "_172431_",
+  "_172438_",
+  "_172454_",
+  "_172461_",
+  "_172471_",
+  "_172496_",
+  "_172508_",
+  "_172512_",
+  "_172544_",
+  "_172560_",
+  "_172562_",
+  "_172564_",
+  "_172567_",
+  "_172574_",
+  "_172579_",
+  "_172581_",
+  "_172591_",
+  "_172593_",
+  "_172595_",
+  "_172597_",
+  "_172604_",
+  "_172610_",
+  "_172613_",
+  "_174197_",
+  "_174206_",
+  "_174279_",
+  "_174281_",
+  "_174283_",
+  "_174285_",
   "_174292_",
-  "_174294_",
-  "_174301_",
-  "_174306_",
+  "_174297_",
+  "_174299_",
   "_174309_",
-  "_174317_",
-  "_174319_",
-  "_174321_",
-  "_174323_",
+  "_174311_",
+  "_174313_",
+  "_174315_",
+  "_174324_",
+  "_174328_",
   "_174330_",
-  "_174334_",
-  "_174337_",
-  "_174360_",
-  "_174367_",
-  "_174369_",
-  "_174373_",
-  "_174381_",
-  "_174483_",
-  "_174500_",
-  "_174507_",
-  "_176271_",
-  "_176275_",
-  "_176279_",
-  "_176283_",
-  "_176289_",
-  "_176293_",
-  "_176297_",
-  "_176301_",
-  "_176415_",
-  "_176448_",
-  "_176450_",
-  "_176452_",
-  "_176454_",
-  "_176461_",
-  "_176468_",
-  "_176470_",
-  "_176478_",
-  "_176482_",
-  "_176485_",
-  "_176487_",
-  "_176489_",
-  "_176496_",
-  "_176502_",
-  "_176525_",
-  "_176669_",
-  "_176671_",
-  "_176673_",
-  "_176675_",
-  "_176704_",
-  "_176718_",
-  "_176733_",
-  "_176892_",
-  "_176898_",
-  "_176902_",
-  "_176931_",
-  "_176933_",
-  "_176942_",
-  "_176949_",
-  "_176953_",
-  "_177009_",
-  "_177017_",
-  "_177022_",
-  "_177032_",
-  "_177125_",
-  "_177165_",
-  "_177181_",
-  "_177203_",
-  "_177207_",
-  "_177225_",
-  "_177249_",
-  "_177274_",
-  "_177432_",
-  "_177454_",
-  "_178037_",
-  "_178048_",
-  "_178070_",
-  "_178103_",
-  "_178125_",
-  "_178139_",
-  "_178151_",
-  "_178155_",
-  "_178176_",
-  "_178182_",
-  "_178201_",
-  "_178248_",
-  "_178267_",
-  "_178293_",
-  "_178302_",
-  "_178341_",
-  "_178345_",
-  "_178356_",
-  "_178371_",
-  "_178384_",
-  "_178391_",
-  "_178425_",
-  "_178477_",
-  "_178491_",
-  "_178545_",
-  "_178852_",
-  "_178863_",
-  "_178870_",
-  "_178875_",
-  "_178880_",
-  "_178887_",
-  "_178923_",
-  "_178925_",
-  "_178931_",
-  "_178933_",
-  "_178957_",
-  "_178960_",
-  "_178963_",
-  "_179083_",
-  "_179085_",
-  "_179135_",
-  "_179145_",
-  "_179159_",
-  "_179171_",
-  "_179183_",
-  "_179195_",
-  "_179216_",
-  "_179229_",
-  "_179565_",
-  "_179639_",
-  "_179656_",
-  "_179671_",
-  "_179675_",
-  "_179695_",
-  "_179726_",
-  "_179751_",
-  "_179756_",
-  "_179764_",
-  "_179791_",
-  "_179812_",
-  "_179818_",
-  "_179862_",
-  "_179891_",
-  "_179907_",
-  "_179952_",
-  "_179995_",
-  "_180027_",
-  "_180036_",
-  "_180049_",
-  "_180065_",
-  "_180075_",
-  "_180104_",
-  "_180110_",
-  "_180123_",
-  "_180134_",
-  "_180138_",
-  "_180147_",
-  "_180171_",
-  "_180185_",
+  "_174471_",
+  "_174473_",
+  "_174475_",
+  "_174477_",
+  "_174496_",
+  "_174699_",
+  "_174704_",
+  "_174710_",
+  "_174735_",
+  "_174737_",
+  "_174739_",
+  "_174804_",
+  "_174810_",
+  "_174816_",
+  "_174837_",
+  "_174886_",
+  "_174922_",
+  "_174926_",
+  "_174933_",
+  "_174970_",
+  "_174994_",
+  "_174998_",
+  "_175009_",
+  "_175021_",
+  "_175184_",
+  "_175207_",
+  "_175214_",
+  "_175555_",
+  "_175581_",
+  "_175583_",
+  "_175590_",
+  "_175735_",
+  "_175743_",
+  "_175749_",
+  "_177379_",
+  "_177381_",
+  "_177569_",
+  "_178774_",
+  "_179055_",
+  "_179066_",
+  "_179077_",
+  "_179088_",
+  "_179140_",
+  "_179149_",
+  "_179172_",
+  "_179207_",
+  "_179235_",
+  "_179253_",
+  "_179282_",
+  "_179288_",
+  "_179307_",
+  "_179356_",
+  "_179381_",
+  "_179449_",
+  "_179452_",
+  "_179461_",
+  "_179466_",
+  "_179497_",
+  "_179516_",
+  "_179606_",
+  "_179621_",
+  "_179633_",
+  "_179803_",
+  "_179819_",
+  "_179833_",
+  "_179843_",
+  "_179852_",
+  "_179863_",
+  "_179874_",
+  "_179897_",
+  "_179914_",
+  "_179938_",
+  "_180095_",
+  "_180099_",
+  "_180118_",
+  "_180124_",
+  "_180137_",
+  "_180141_",
+  "_180174_",
+  "_180177_",
+  "_180183_",
   "_180196_",
-  "_180208_",
-  "_180220_",
-  "_182295_",
-  "_182314_",
-  "_182348_",
-  "_182363_",
-  "_182369_",
-  "_182406_",
-  "_182730_",
-  "_182732_",
-  "_182737_",
-  "_182739_",
-  "_182755_",
-  "_182759_",
-  "_182762_",
-  "_182782_",
-  "_182786_",
-  "_182789_",
-  "_185204_",
-  "_185206_",
-  "_185224_",
-  "_185581_",
-  "_185588_",
-  "_185607_",
-  "_187192_",
-  "_187197_",
-  "_187401_",
-  "_188664_",
-  "_188937_",
-  "_188949_",
-  "_188956_",
-  "_188968_",
-  "_188979_",
-  "_189300_",
-  "_189381_",
-  "_189576_",
-  "_189721_",
-  "_189792_",
-  "_189890_",
-  "_189911_",
-  "_189930_",
-  "_190057_",
-  "_190079_",
-  "_190100_",
-  "_190124_",
-  "_190147_",
-  "_190166_",
-  "_190187_",
-  "_190195_",
-  "_190206_",
-  "_190222_",
-  "_190234_",
-  "_190246_",
-  "_190330_",
+  "_180202_",
+  "_180206_",
+  "_180215_",
+  "_180246_",
+  "_180253_",
+  "_180275_",
+  "_180313_",
+  "_180315_",
+  "_180332_",
+  "_180347_",
+  "_180351_",
+  "_180358_",
+  "_182694_",
+  "_182748_",
+  "_182756_",
+  "_182773_",
+  "_182799_",
+  "_182823_",
+  "_182837_",
+  "_182903_",
+  "_182929_",
+  "_182938_",
+  "_182975_",
+  "_183000_",
+  "_183015_",
+  "_183040_",
+  "_183081_",
+  "_183100_",
+  "_183178_",
+  "_183205_",
+  "_183223_",
+  "_183225_",
+  "_183230_",
+  "_183232_",
+  "_183247_",
+  "_183251_",
+  "_183255_",
+  "_183269_",
+  "_183272_",
+  "_183276_",
+  "_185618_",
+  "_185793_",
+  "_185795_",
+  "_185797_",
+  "_185817_",
+  "_185988_",
+  "_185992_",
+  "_187624_",
+  "_187811_",
+  "_189006_",
+  "_189287_",
+  "_189292_",
+  "_189297_",
+  "_189304_",
+  "_189315_",
+  "_189332_",
+  "_189467_",
+  "_189469_",
+  "_189516_",
+  "_189535_",
+  "_189542_",
+  "_189557_",
+  "_189566_",
+  "_189577_",
+  "_189588_",
+  "_189611_",
+  "_189650_",
+  "_189941_",
+  "_189984_",
+  "_189994_",
+  "_190023_",
+  "_190060_",
+  "_190089_",
+  "_190130_",
+  "_190136_",
+  "_190155_",
+  "_190204_",
+  "_190225_",
+  "_190247_",
+  "_190275_",
+  "_190291_",
+  "_190311_",
   "_190352_",
-  "_190368_",
-  "_190382_",
-  "_190396_",
-  "_190410_",
-  "_190436_",
-  "_190438_",
-  "_190481_",
-  "_190492_",
-  "_190502_",
-  "_190515_",
-  "_190526_",
-  "_190534_",
-  "_190543_",
-  "_190564_",
-  "_190580_",
-  "_190615_",
-  "_190905_",
-  "_190955_",
-  "_190965_",
-  "_190982_",
-  "_191013_",
-  "_191035_",
-  "_191058_",
-  "_191081_",
-  "_191095_",
-  "_191108_",
-  "_191157_",
-  "_191184_",
-  "_191203_",
-  "_191229_",
-  "_191254_",
-  "_191258_",
-  "_191274_",
-  "_191308_",
-  "_191386_",
-  "_191692_",
-  "_191694_",
-  "_191701_",
-  "_191703_",
-  "_191718_",
-  "_191722_",
-  "_191726_",
-  "_191740_",
-  "_191743_",
-  "_191747_",
-  "_194841_",
-  "_194845_",
-  "_194848_",
-  "_194915_",
-  "_194946_",
-  "_195176_",
-  "_195178_",
-  "_195192_",
-  "_195200_",
-  "_195202_",
-  "_195562_",
-  "_195568_",
-  "_197146_",
-  "_197328_",
-  "_199664_",
-  "_199949_",
-  "_199954_",
-  "_199967_",
-  "_199972_",
+  "_190470_",
+  "_190752_",
+  "_190754_",
+  "_190760_",
+  "_190762_",
+  "_190778_",
+  "_190781_",
+  "_190785_",
+  "_190795_",
+  "_190798_",
+  "_190802_",
+  "_192002_",
+  "_194145_",
+  "_194168_",
+  "_194485_",
+  "_194576_",
+  "_194578_",
+  "_194595_",
+  "_194597_",
+  "_194780_",
+  "_194785_",
+  "_196448_",
+  "_196773_",
+  "_198807_",
+  "_199018_",
+  "_199081_",
+  "_199098_",
+  "_199105_",
+  "_199129_",
+  "_199135_",
+  "_199149_",
+  "_199334_",
+  "_199581_",
+  "_199647_",
+  "_199711_",
+  "_199772_",
+  "_199839_",
+  "_199906_",
+  "_199926_",
+  "_199953_",
   "_199977_",
-  "_199984_",
-  "_201155_",
-  "_201718_",
-  "_202174_",
-  "_202176_",
-  "_202404_",
-  "_202419_",
-  "_203064_",
-  "_203146_",
-  "_203208_",
-  "_203268_",
-  "_203330_",
-  "_203375_",
-  "_203445_",
-  "_203466_",
-  "_203485_",
-  "_203502_",
-  "_203524_",
-  "_203590_",
-  "_203643_",
-  "_203668_",
-  "_203690_",
-  "_203709_",
-  "_203728_",
-  "_203751_",
-  "_203762_",
-  "_203785_",
-  "_203797_",
-  "_203821_",
-  "_203839_",
-  "_203883_",
-  "_203919_",
-  "_203933_",
-  "_203948_",
-  "_204010_",
+  "_199993_",
+  "_200020_",
+  "_200039_",
+  "_200086_",
+  "_200106_",
+  "_200126_",
+  "_200140_",
+  "_200157_",
+  "_200181_",
+  "_200195_",
+  "_200223_",
+  "_200243_",
+  "_200256_",
+  "_200271_",
+  "_200352_",
+  "_200411_",
+  "_200456_",
+  "_200474_",
+  "_200488_",
+  "_200506_",
+  "_200521_",
+  "_201080_",
+  "_201472_",
+  "_201666_",
+  "_201752_",
+  "_201840_",
+  "_201846_",
+  "_201855_",
+  "_202092_",
+  "_202112_",
+  "_202122_",
+  "_202673_",
+  "_203179_",
+  "_203349_",
+  "_203413_",
+  "_203472_",
+  "_203671_",
+  "_203758_",
+  "_203812_",
+  "_203834_",
+  "_203856_",
+  "_203876_",
+  "_203915_",
+  "_203962_",
+  "_203987_",
+  "_204014_",
+  "_204088_",
+  "_204107_",
+  "_204133_",
+  "_204146_",
+  "_204156_",
+  "_204169_",
+  "_204184_",
+  "_204196_",
+  "_204255_",
+  "_204272_",
+  "_204290_",
+  "_204321_",
+  "_204339_",
+  "_204362_",
+  "_204540_",
   "_204596_",
-  "_205222_",
-  "_205239_",
-  "_205327_",
-  "_205337_",
-  "_205347_",
-  "_205400_",
-  "_205646_",
-  "_205648_",
-  "_205650_",
-  "_205652_",
-  "_205662_",
-  "_205989_",
-  "_206048_",
-  "_206093_",
-  "_206097_",
-  "_206285_",
-  "_206509_",
-  "_206511_",
+  "_204602_",
+  "_204611_",
+  "_204752_",
+  "_205255_",
+  "_205487_",
+  "_205491_",
+  "_205496_",
+  "_205502_",
+  "_205504_",
+  "_205509_",
+  "_205511_",
+  "_205530_",
+  "_205534_",
+  "_205537_",
+  "_205657_",
+  "_205659_",
+  "_205661_",
+  "_205663_",
+  "_205680_",
+  "_205683_",
+  "_205686_",
+  "_205774_",
+  "_205777_",
+  "_205780_",
+  "_206127_",
+  "_206135_",
+  "_206143_",
+  "_206156_",
+  "_206164_",
+  "_206175_",
+  "_206183_",
+  "_206195_",
+  "_206203_",
+  "_206328_",
+  "_206338_",
+  "_206365_",
+  "_206387_",
+  "_206395_",
+  "_206414_",
+  "_206420_",
+  "_206473_",
+  "_206482_",
+  "_206496_",
   "_206517_",
-  "_206519_",
-  "_206536_",
-  "_206539_",
-  "_206542_",
-  "_206592_",
-  "_206595_",
-  "_206598_",
-  "_206846_",
-  "_206884_",
-  "_206898_",
-  "_206943_",
-  "_206949_",
-  "_207000_",
-  "_207008_",
-  "_207029_",
-  "_207053_",
-  "_207166_",
-  "_207174_",
-  "_207184_",
-  "_207192_",
-  "_207202_",
-  "_207210_",
-  "_207222_",
-  "_207230_",
-  "_207468_",
-  "_207476_",
-  "_207486_",
-  "_207496_",
-  "_207505_",
-  "_207515_",
-  "_207533_",
-  "_207541_",
-  "_207576_",
-  "_207679_",
-  "_207683_",
-  "_207743_",
-  "_207745_",
-  "_207753_",
-  "_207758_",
-  "_208059_",
-  "_208061_",
-  "_208260_",
-  "_208262_",
-  "_208264_",
-  "_208266_",
-  "_208438_",
-  "_208444_",
-  "_210036_",
-  "_210038_",
-  "_210215_",
-  "_212080_",
-  "_212307_",
-  "_212326_",
-  "_212331_",
-  "_212757_",
-  "_212791_",
-  "_213043_",
-  "_213045_",
-  "_213070_",
-  "_213215_",
-  "_213241_",
-  "_213272_",
-  "_213282_",
-  "_213296_",
-  "_213299_",
-  "_213308_",
-  "_213312_",
-  "_213339_",
-  "_213357_",
-  "_213367_",
-  "_213388_",
-  "_213414_",
-  "_215117_",
-  "_215372_",
-  "_215783_",
-  "_217571_",
-  "_139110_",
-  "_163556_",
-  "fanout40610",
-  "g_channel[2].u_bucket_manager.req_operand[23]$_DFF_P_",
-  "hold40622",
-  "hold40623",
-  "hold40625",
-  "hold40626",
-  "hold40628",
-  "hold40629",
-  "hold40630",
-  "hold40632",
-  "hold40636",
-  "hold40640",
-  "hold40642",
-  "hold40645",
-  "hold40646",
-  "hold40648",
-  "hold40649",
-  "hold40655",
-  "hold40657",
-  "hold40658",
-  "hold40674",
-  "hold40675",
-  "hold40682",
-  "hold40683",
-  "hold40686",
-  "hold40697",
-  "hold40716",
-  "hold40718",
-  "hold40724",
-  "hold40725",
-  "hold40732",
-  "hold40740",
-  "hold40742",
-  "hold40744",
-  "hold40749",
-  "hold40757",
-  "hold40760",
-  "hold40769",
-  "hold40774",
-  "hold40787",
-  "hold40792",
-  "hold40796",
-  "hold40804",
-  "place29420",
-  "place29747",
-  "place30026",
-  "place32546",
-  "place34218",
-  "place34222",
-  "place34373",
-  "rebuffer40597"
+  "_206738_",
+  "_206746_",
+  "_206754_",
+  "_206762_",
+  "_206768_",
+  "_206776_",
+  "_206782_",
+  "_206798_",
+  "_206804_",
+  "_206939_",
+  "_206977_",
+  "_206983_",
+  "_206985_",
+  "_206994_",
+  "_206999_",
+  "_207519_",
+  "_207521_",
+  "_207525_",
+  "_207675_",
+  "_207681_",
+  "_207689_",
+  "_209265_",
+  "_209270_",
+  "_209444_",
+  "_210107_",
+  "_211093_",
+  "_211285_",
+  "_211290_",
+  "_211306_",
+  "_211312_",
+  "_211691_",
+  "_211693_",
+  "_211722_",
+  "_211756_",
+  "_212062_",
+  "_212100_",
+  "_212130_",
+  "_212157_",
+  "_212184_",
+  "_212214_",
+  "_212219_",
+  "_212234_",
+  "_212254_",
+  "_212301_",
+  "_212348_",
+  "_212382_",
+  "_212384_",
+  "_212408_",
+  "_212444_",
+  "_212876_",
+  "_214404_",
+  "_215418_",
+  "_215830_",
+  "_107693_",
+  "_122650_",
+  "_171345_",
+  "g_channel[0].u_bucket_manager.req_operand[11]$_DFF_P_",
+  "g_channel[2].u_lookahead.tail[0]$_DFFE_PP_",
+  "hold39858",
+  "hold39862",
+  "hold39892",
+  "hold39904",
+  "hold39995",
+  "place29133",
+  "place29851",
+  "place30101",
+  "place30752",
+  "place31683",
+  "place33745",
+  "place34319",
+  "place34384",
+  "place35069",
+  "u_read_crossbar.hist_a_word[31]$_DFF_P_",
+  "wire38178"
 ]

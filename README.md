@@ -47,7 +47,7 @@ slew, the clock checks, insertion and density.
 | Clock pin slew, typical corner | at most 150 ps | 467.43 ps at 25 pins (missed) | 511.52 ps at 26 pins (missed) |
 | Port-register skew | within 0.5 ns of the mean | 0.657 ns at 1 of 180 registers (missed) | 0.719 ns at 1 of 180 registers (missed) |
 | Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.910 ns (missed), clk_fmt 0.854 ns | clk_core 3.056 ns (missed), clk_fmt 0.874 ns |
-| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.599% (7.19 mV) | ECO_IR |
+| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.599% (7.19 mV) | 0.613% (7.36 mV) |
 | Power, workload at 133 MHz, typical corner | | 111.3 mW | 112.8 mW |
 | rtl check against the RTL | pass | met | met |
 | Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against the frozen netlist |
@@ -56,7 +56,7 @@ slew, the clock checks, insertion and density.
 | Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | -0.200 ns (missed) | the ECO's own setup above |
 | Local density, spine and around banned cells | under 70% | 261 bins of 50 um over (missed) | 74 spine bins over (missed) |
 | Cell count, depth 8 | about 31,000 (plan) | 57,869 logic cells at synthesis (11,911 flops) | |
-| Utilization | 52% at start | 51.81% at start, 68.24% routed | ECO_UTIL |
+| Utilization | 52% at start | 51.81% at start, 68.24% routed | 68.37% routed |
 | Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | 0 markers, main and extra rules (density not checked) |
 | LVS | clean | clean | clean |
