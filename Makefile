@@ -23,6 +23,7 @@ include $(KIT_UPDATE_DIR)/kit.mk
 export FLOW_DIR := $(ECO_DIR)
 export REPAIR_INPUT := 7_1_eco
 export REPAIR_OUTPUT := 7_2_repair
+export FINISH_INPUT := 7_3_repair
 SIM_DIR := $(ECO_DIR)/sim
 endif
 
@@ -169,15 +170,28 @@ $(F)/5_2_route.odb: $(F)/drt.stamp
 # The routed layout is extracted in a session of its own, because extraction drops the router's patches
 # from the wires that the repair session routes again.
 $(F)/repair.stamp: $(F)/$(REPAIR_INPUT).odb FORCE
-	$(call stamp,routed repair,$< flow/route_repair.tcl flow/clock_split.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) CTS_CLUSTER_SIZE RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+	$(call stamp,routed repair,$< flow/route_repair.tcl flow/clock_split.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
 
 $(F)/$(REPAIR_OUTPUT).odb: $(F)/repair.stamp
 	rm -f $@
 	EXTRACT_STAGE=$(REPAIR_INPUT) $(OPENROAD) flow/extract_stage.tcl | tee $(F)/logs/$(REPAIR_INPUT)_extract.log
 	$(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/$(REPAIR_OUTPUT).log
 
+# Second repair round of the ECO on the first round's routes
+# The first round's reroute of the changed nets left run 36 at -0.484 ns of setup where its repair
+# had read +0.011 ns, so the ECO extracts and repairs once more before the fill.
+$(F)/repair2.stamp: $(F)/$(REPAIR_OUTPUT).odb FORCE
+	$(call stamp,second routed repair,$< flow/route_repair.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+
+$(F)/7_3_repair.odb: $(F)/repair2.stamp
+	rm -f $@
+	EXTRACT_STAGE=$(REPAIR_OUTPUT) $(OPENROAD) flow/extract_stage.tcl | tee $(F)/logs/$(REPAIR_OUTPUT)_extract.log
+	REPAIR_INPUT=$(REPAIR_OUTPUT) REPAIR_OUTPUT=7_3_repair REPAIR_PORT_HOLDS=0 $(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/7_3_repair.log
+
 # Fill, final database, DEF and netlist
-$(F)/finish.stamp: $(F)/$(REPAIR_OUTPUT).odb FORCE
+FINISH_INPUT ?= $(REPAIR_OUTPUT)
+export FINISH_INPUT
+$(F)/finish.stamp: $(F)/$(FINISH_INPUT).odb FORCE
 	$(call stamp,finish,$< flow/finish.tcl flow/extract.tcl $(SLOW_LIB_FILES) $(FAST_LIB_FILES),FINISH_FILL_CELLS RCX_RULES RC_CORNERS RC_CUT_OHMS)
 
 $(F)/6_final.odb: $(F)/finish.stamp
@@ -219,10 +233,12 @@ $(F)/views.stamp: $(F)/6_final.gds flow/views.tcl FORCE
 
 $(F)/views/sldc_enc.lef: $(F)/views.stamp
 	rm -rf $(F)/views
+	for mode in func shift; do \
+	  VIEW_SDC_ONLY=1 VIEW_MODE=$$mode VIEW_CORNER=slow $(OPENROAD) flow/views.tcl | tee $(F)/logs/views_$${mode}_sdc.log; \
+	done
 	for corner in fast typ slow; do \
 	  VIEW_MODE=func VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl | tee $(F)/logs/views_func_$$corner.log; \
 	done
-	VIEW_MODE=shift VIEW_CORNER=slow $(OPENROAD) flow/views.tcl | tee $(F)/logs/views_shift_slow.log
 	cp $(F)/6_final.gds $(F)/views/sldc_enc.gds
 
 views: $(F)/views/sldc_enc.lef
@@ -411,7 +427,8 @@ $(ECO_DIR)/7_1_eco.odb: $(ECO_DIR)/eco.stamp
 # Build the ECO from the frozen layout: replacement, repair on the updated kit, fill, reports and GDS
 eco: $(FROZEN_DIR)/6_final.odb kit-update
 	$(MAKE) ECO=1 final final-report gds
-	python3 scripts/eco_except.py signoff/sldc_enc_eco.toml $(ECO_DIR)/7_1_replaced.txt $(ECO_DIR)/7_2_repair_changed.txt
+	cat $(ECO_DIR)/7_2_repair_changed.txt $(ECO_DIR)/7_3_repair_changed.txt > $(ECO_DIR)/7_repair_changed.txt
+	python3 scripts/eco_except.py signoff/sldc_enc_eco.toml $(ECO_DIR)/7_1_replaced.txt $(ECO_DIR)/7_repair_changed.txt
 
 # The project's own checks of the ECO: no banned cell, the rules, the kit update, and the checks of
 # the final layout that the kit update bears on; equivalence with the frozen netlist, outline and pins are sign-off's

@@ -89,6 +89,9 @@ export CTS_CLUSTER_DIAMETER := 50
 # Buffers every 400 um on the upper layers keep the binary tree at 6 or 7 levels.
 export CTS_BUFFER_DISTANCE := 400
 export CTS_PIN_BUFFER_INSET := 12
+# A tree buffer this close to an SRAM row, in um, is moved to the row's other side when most of its
+# pins lie there
+export CTS_ROW_BAND := 60
 export CTS_GATE_CELL := sg13g2_slgcp_1
 export CTS_GATE_BUFFER := sg13g2_buf_16
 # Clock nets route on Metal4 and Metal5, whose resistance is a third to a half of Metal2 and Metal3.
@@ -133,6 +136,20 @@ export REPAIR_SETUP_MARGIN := 0.15
 export REPAIR_CLOCK_SPAN := 0
 # Hold delay cells behind the input ports become this buffer before hold is repaired again
 export REPAIR_PORT_BUFFER := sg13g2_buf_1
+export REPAIR_PORT_HOLDS := 1
+
+# scan_mode, held at 0 by case analysis and so left unbuffered by the tools, is repeated on the routed
+# layout: a buffer at the port, one every 400 um and one at its loads.
+export STATIC_PORT := scan_mode
+export STATIC_REPEATER := sg13g2_buf_8
+export STATIC_REPEATER_DISTANCE := 400
+# After repair_design, nets with a pin over this fraction of the slew limit on the extracted wires
+# get this cell as their driver or beside it
+export REPAIR_SLEW_FRACTION := 0.8
+export REPAIR_SLEW_DRIVER := sg13g2_buf_8
+# Buffers that repair_design may not use on the routed layout; without the delay cells on this list it
+# took sg13g2_dlygate4sd3_1 as its fanout buffer, three in series on one path (2.9 ns)
+export REPAIR_WEAK_BUFFERS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*
 
 # Finish and stream
 export FINISH_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

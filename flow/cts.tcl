@@ -31,6 +31,88 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
 
+# Put each tree buffer that the legalizer left against an SRAM row on the side where its pins are
+# The tree builder draws its branches over the SRAM rows and moves a buffer that falls on a macro to
+# the nearer edge, whichever side its driver and loads are on. In run 34, 50 tree nets so crossed a
+# row and back, routed 300 to 1,700 um around its end (clknet_7_28_0_clk_core_regs: a buffer under
+# hist_bank2 between a driver and six loads above it, 2,063 um of wire for 350 um of spread), which
+# gave 467 ps of clock slew and the latest clk_core arrivals. Such a buffer goes to the same distance
+# on the other side of the row when more of its driver and loads, counted over the row's width, lie there.
+proc clock_buffer_row_sides {band} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend rows [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach row $rows {
+      if {$x < [$row xMin] || $x > [$row xMax]} {
+        continue
+      }
+      if {$y < [$row yMin] && $y > [$row yMin] - $band * $dbu} {
+        set side below
+      } elseif {$y > [$row yMax] && $y < [$row yMax] + $band * $dbu} {
+        set side above
+      } else {
+        continue
+      }
+      set pins {}
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend pins $iterm
+        }
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pins $iterm
+        }
+      }
+      set below 0
+      set above 0
+      foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        if {$pin_x < [$row xMin] || $pin_x > [$row xMax]} {
+          continue
+        }
+        if {$pin_y < [$row yMin]} {
+          incr below
+        } elseif {$pin_y > [$row yMax]} {
+          incr above
+        }
+      }
+      if {$side eq "below" && $above > $below} {
+        $inst setLocation $x [expr {[$row yMax] + [$row yMin] - $y}]
+        incr moved
+      } elseif {$side eq "above" && $below > $above} {
+        $inst setLocation $x [expr {[$row yMin] - ($y - [$row yMax])}]
+        incr moved
+      }
+      break
+    }
+  }
+  return $moved
+}
+set row_moves 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moves [clock_buffer_row_sides $::env(CTS_ROW_BAND)]
+  incr row_moves $moves
+  if {!$moves} {
+    break
+  }
+}
+puts "cts: $row_moves tree buffer moves to the side of an SRAM row where their pins are"
+
 # Hang each strip on the register tree of its clock
 # The strip's buffer takes the input net of the nearest leaf buffer that still has room under the
 # kit's fanout limit, so the strip is clocked one buffer after the leaves' drivers, as flops are.

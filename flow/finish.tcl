@@ -1,7 +1,7 @@
 # Fill and final database
 source flow/open.tcl
 source flow/corners.tcl
-open_corners $::env(REPAIR_OUTPUT).odb
+open_corners $::env(FINISH_INPUT).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

@@ -62,6 +62,173 @@ report_stage "before repair"
 set cells_before [cell_states]
 set pins_before [net_pins]
 
+# Drive a static input across the die through a string of repeaters
+# Case analysis holds scan_mode at 0, so neither port buffering nor repair_design touches its net, and
+# in run 34 the port drove 1.6 mm of wire to the reset bypass with 49 antenna diodes on it: 1.70 ns
+# of slew at 57 pins. The diodes go before incremental routing starts, since the router stops on
+# removed cells (GRT-0703). A buffer then sits at the port, one every STATIC_REPEATER_DISTANCE um on
+# the way and one at the loads, and the antenna rounds below protect the new, shorter nets.
+proc static_input_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "route_repair: no net on port $port"
+  }
+  return [$bterm getNet]
+}
+
+proc static_input_repeated {port} {
+  foreach iterm [[static_input_net $port] getITerms] {
+    if {[string match ${port}_repeater* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc remove_static_input_diodes {port diode} {
+  set removed 0
+  if {[static_input_repeated $port]} {
+    return $removed
+  }
+  foreach iterm [[static_input_net $port] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $diode} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc buffer_static_input {port master spacing inset} {
+  if {[static_input_repeated $port]} {
+    puts "route_repair: $port already drives its repeaters"
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set net [static_input_net $port]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {![llength $loads]} {
+    error "route_repair: port $port drives no load"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set load_x [expr {double($sum_x) / [llength $loads] / $dbu}]
+  set load_y [expr {double($sum_y) / [llength $loads] / $dbu}]
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  set port_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set port_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set width [expr {double([$die xMax]) / $dbu}]
+  set height [expr {double([$die yMax]) / $dbu}]
+  set port_x [expr {min(max($port_x, $inset), $width - $inset)}]
+  set port_y [expr {min(max($port_y, $inset), $height - $inset)}]
+
+  # Place repeaters along the path that runs first in x from the port, then in y to the loads
+  # insert_buffer on the port's net puts each new buffer next to the port, so the loads' comes first.
+  set run_x [expr {abs($load_x - $port_x)}]
+  set run_y [expr {abs($load_y - $port_y)}]
+  set length [expr {$run_x + $run_y}]
+  set segments [expr {max(1, int(ceil($length / $spacing)))}]
+  for {set step $segments} {$step >= 0} {incr step -1} {
+    set along [expr {$length * $step / $segments}]
+    if {$along <= $run_x} {
+      set x [expr {$port_x + ($load_x > $port_x ? $along : -$along)}]
+      set y $port_y
+    } else {
+      set x $load_x
+      set y [expr {$port_y + ($load_y > $port_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    insert_buffer -buffer_cell $master -net [[static_input_net $port] getName] -location [list $x $y] \
+      -buffer_name ${port}_repeater$step -net_name ${port}_repeater$step
+  }
+
+  # Check the order from the port
+  set net [static_input_net $port]
+  for {set step 0} {$step <= $segments} {incr step} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1 || ![string match ${port}_repeater${step}* [[[lindex $loads 0] getInst] getName]]} {
+      error "route_repair: repeater $step of $port is not in its place on the string"
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  puts "route_repair: $port drives [llength [$net getITerms]] pins over [format %.0f $length] um through [expr {$segments + 1}] $master"
+}
+
+# Give a strong driver to each net whose load pins come near the slew limit on the extracted wires
+# repair_design judges the nets it rebuffers on its own wire estimate, and in run 34 left flops and
+# its own sg13g2_buf_1 repeaters driving 200 to 500 um of routed wire at 1.06 to 1.17 ns of slew
+# (0.84 ns at SRAM data pins, whose limit is 0.595 ns). The design's limit is lowered to the fraction
+# given, every pin over it is read from the extracted parasitics, a weaker buffer that drives such a
+# pin becomes the cell given, and any other driver gets that cell beside it.
+proc drive_slow_nets {fraction master} {
+  set limit 1.0
+  set_max_transition [expr {$limit * $fraction}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "route_repair: slew report names $name, which is neither pin nor port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set block [ord::get_db_block]
+  set sized 0
+  set buffered 0
+  set stronger [[ord::get_db] findMaster $master]
+  foreach name [dict keys $nets] {
+    set net [get_nets $name]
+    set dbnet [sta::sta_to_db_net $net]
+    if {[$dbnet getSigType] eq "CLOCK" || [string match ${::static_port}* $name]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      $driver swapMaster $stronger
+      incr sized
+      continue
+    }
+    if {$driver ne ""} {
+      lassign [$driver getLocation] x y
+    } else {
+      set box [[lindex [$dbnet getBTerms] 0] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $master -net [$dbnet getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_drive_$buffered -net_name slew_drive_$buffered
+    incr buffered
+  }
+  puts "route_repair: [dict size $nets] nets over [expr {$limit * $fraction}] ns of slew: $sized drivers sized up to $master, $buffered given one beside them"
+}
+
 # Take the tree's non-default rules off its nets
 # Incremental global routing stops with GRT-0183 on a clock net that keeps the tree's rule; the
 # routed wires keep their widths and spacing.
@@ -74,11 +241,20 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route_repair: non-default rule taken off $ruled nets"
 
+# Take the antenna diodes off the static scan_mode input
+set ::static_port $::env(STATIC_PORT)
+set removed [remove_static_input_diodes $::env(STATIC_PORT) $::env(ROUTE_DIODE)]
+puts "route_repair: $removed antenna diodes taken off $::env(STATIC_PORT)"
+
 # Track the netlist changes in the global router
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Repeat the static scan_mode input across the die
+buffer_static_input $::env(STATIC_PORT) $::env(STATIC_REPEATER) $::env(STATIC_REPEATER_DISTANCE) \
+  $::env(CTS_PIN_BUFFER_INSET)
 
 # Split clock buffers whose sinks spread too wide for the clock slew limit
 # The tree builder hangs up to seven flops straight on some branch buffers; spread over the spine or a
@@ -97,6 +273,9 @@ if {$::env(REPAIR_CLOCK_SPAN) > 0} {
 set port_holds 0
 set plain [[ord::get_db] findMaster $::env(REPAIR_PORT_BUFFER)]
 foreach port [[ord::get_db_block] getBTerms] {
+  if {!$::env(REPAIR_PORT_HOLDS)} {
+    break
+  }
   if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || [[$port getNet] getSigType] eq "CLOCK"} {
     continue
   }
@@ -119,7 +298,13 @@ puts "route_repair: $port_holds hold delay cells in series behind input ports ma
 
 # Repair slew, capacitance and fanout on the extracted parasitics
 # Nets that the repair creates have no parasitics until they are routed, so the limits get a margin.
+# Keep repair_design from the weakest buffers
+# Its repeaters are judged on no extracted wire, and on run 34's routes the sg13g2_buf_1 that it
+# chose gave 0.69 to 0.88 ns of slew at SRAM data pins once routed.
+set_dont_use $::env(REPAIR_WEAK_BUFFERS)
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+unset_dont_use $::env(REPAIR_WEAK_BUFFERS)
+drive_slow_nets $::env(REPAIR_SLEW_FRACTION) $::env(REPAIR_SLEW_DRIVER)
 
 # Repair setup at the slow corner and hold at the fast corner
 # Setup repair may take buffers out here: global-route repair counted the port budgets from clock

@@ -11,16 +11,28 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(FLOW_DIR)/6_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 
-# Write the mode's constraints as numbers, with no script of a tool sourced
+# Write the mode's constraints as numbers, with no script of a tool sourced, in a session of its own
 # write_sdc gives every port budget with the clock's reference pin and every derate and limit as read.
-if {$corner eq "slow"} {
+if {[info exists ::env(VIEW_SDC_ONLY)] && $::env(VIEW_SDC_ONLY) eq "1"} {
+  read_sdc constraints/$mode.sdc
   write_sdc $views/sldc_enc_$mode.sdc
-}
-if {$mode ne "func"} {
   exit
 }
+
+# The timing model is written without the constraints' driving cells
+# write_timing_model counts the clock port's driving cell into every arc, about 25 ps, which at the
+# chip's top would come on top of the real driver's delay; the chip's own drivers take its place.
+set source [open constraints/$mode.sdc]
+set text [read $source]
+close $source
+set lines [lmap line [split $text "\n"] { expr {[string match "set_driving_cell *" $line] ? [continue] : $line} }]
+set filtered $views/sldc_enc_${mode}_${corner}_model.sdc
+set sink [open $filtered w]
+puts $sink [join $lines "\n"]
+close $sink
+read_sdc $filtered
+file delete $filtered
 
 # Extract as sign-off does and annotate at this corner's capacitance scale
 # The typical corner takes the nominal extraction; slow and fast take the scales of RC_CORNERS.

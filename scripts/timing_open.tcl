@@ -107,7 +107,7 @@ proc annotate_parasitics {script rules spef} {
   return $kind
 }
 
-# Refuse a timer left mostly without parasitics
+# Refuse a timer with any loaded net left without parasitics
 # Outputs that drive nothing (unused SRAM outputs, the tree's dummy loads) have no parasitics and are not counted.
 proc check_annotation {script} {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -121,9 +121,6 @@ proc check_annotation {script} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
     if {$pin eq ""} {
       lappend loaded $name
       continue
@@ -142,7 +139,7 @@ proc check_annotation {script} {
   if {[llength $loaded]} {
     puts "$script: unannotated: [lrange $loaded 0 4]"
   }
-  if {[llength $loaded] > 0.01 * $drivers} {
+  if {[llength $loaded]} {
     fail $script "[llength $loaded] of $drivers nets have no parasitics"
   }
 }
