@@ -171,34 +171,34 @@ $(F)/5_2_route.odb: $(F)/drt.stamp
 # from the wires that the repair session routes again.
 # On the ECO the antenna rounds of each routed repair run in a session of their own
 ifeq ($(ECO),1)
-REPAIR_ANTENNA_SCRIPT := flow/route_antennas.tcl
-REPAIR_ANTENNA_ROUNDS := 0
+SPLIT_ANTENNA_SCRIPT := flow/route_antennas.tcl
+SPLIT_ANTENNA_ROUNDS := 0
 else
-REPAIR_ANTENNA_SCRIPT :=
-REPAIR_ANTENNA_ROUNDS := $(ROUTE_ANTENNA_ROUNDS)
+SPLIT_ANTENNA_SCRIPT :=
+SPLIT_ANTENNA_ROUNDS := $(ROUTE_ANTENNA_ROUNDS)
 endif
 
 $(F)/repair.stamp: $(F)/$(REPAIR_INPUT).odb FORCE
-	$(call stamp,routed repair,$< flow/route_repair.tcl $(REPAIR_ANTENNA_SCRIPT) flow/clock_split.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+	$(call stamp,routed repair,$< flow/route_repair.tcl $(SPLIT_ANTENNA_SCRIPT) flow/clock_split.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
 
 $(F)/$(REPAIR_OUTPUT).odb: $(F)/repair.stamp
 	rm -f $@
 	EXTRACT_STAGE=$(REPAIR_INPUT) $(OPENROAD) flow/extract_stage.tcl | tee $(F)/logs/$(REPAIR_INPUT)_extract.log
-	ROUTE_ANTENNA_ROUNDS=$(REPAIR_ANTENNA_ROUNDS) $(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/$(REPAIR_OUTPUT).log
-	$(if $(REPAIR_ANTENNA_SCRIPT),ANTENNA_STAGE=$(REPAIR_OUTPUT) $(OPENROAD) $(REPAIR_ANTENNA_SCRIPT) | tee $(F)/logs/$(REPAIR_OUTPUT)_antennas.log)
+	ROUTE_ANTENNA_ROUNDS=$(SPLIT_ANTENNA_ROUNDS) $(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/$(REPAIR_OUTPUT).log
+	$(if $(SPLIT_ANTENNA_SCRIPT),ANTENNA_STAGE=$(REPAIR_OUTPUT) $(OPENROAD) $(SPLIT_ANTENNA_SCRIPT) | tee $(F)/logs/$(REPAIR_OUTPUT)_antennas.log)
 
 # Second repair round of the ECO on the first round's routes
 # The first round's reroute of the changed nets left run 36 at -0.484 ns of setup where its repair
 # had read +0.011 ns, so the ECO extracts and repairs once more before the fill.
 $(F)/repair2.stamp: $(F)/$(REPAIR_OUTPUT).odb FORCE
-	$(call stamp,second routed repair,$< flow/route_repair.tcl $(REPAIR_ANTENNA_SCRIPT) flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+	$(call stamp,second routed repair,$< flow/route_repair.tcl $(SPLIT_ANTENNA_SCRIPT) flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
 
 $(F)/7_3_repair.odb: $(F)/repair2.stamp
 	rm -f $@
 	EXTRACT_STAGE=$(REPAIR_OUTPUT) $(OPENROAD) flow/extract_stage.tcl | tee $(F)/logs/$(REPAIR_OUTPUT)_extract.log
-	REPAIR_INPUT=$(REPAIR_OUTPUT) REPAIR_OUTPUT=7_3_repair REPAIR_PORT_HOLDS=0 ROUTE_ANTENNA_ROUNDS=$(REPAIR_ANTENNA_ROUNDS) \
+	REPAIR_INPUT=$(REPAIR_OUTPUT) REPAIR_OUTPUT=7_3_repair REPAIR_PORT_HOLDS=0 ROUTE_ANTENNA_ROUNDS=$(SPLIT_ANTENNA_ROUNDS) \
 	  $(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/7_3_repair.log
-	$(if $(REPAIR_ANTENNA_SCRIPT),ANTENNA_STAGE=7_3_repair $(OPENROAD) $(REPAIR_ANTENNA_SCRIPT) | tee $(F)/logs/7_3_repair_antennas.log)
+	$(if $(SPLIT_ANTENNA_SCRIPT),ANTENNA_STAGE=7_3_repair $(OPENROAD) $(SPLIT_ANTENNA_SCRIPT) | tee $(F)/logs/7_3_repair_antennas.log)
 
 # Fill, final database, DEF and netlist
 FINISH_INPUT ?= $(REPAIR_OUTPUT)
