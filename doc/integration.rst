@@ -27,7 +27,8 @@ takes slow delays.
    * - ``sldc_enc.lef``
      - Abstract for placement and routing at the chip level
    * - ``sldc_enc_slow.lib``, ``sldc_enc_typ.lib``, ``sldc_enc_fast.lib``
-     - Timing models at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C
+     - Timing models at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C, written without
+       the SDC's driving cells, so that your own drivers give the input transitions
    * - ``sldc_enc_slow.spef``, ``sldc_enc_typ.spef``, ``sldc_enc_fast.spef``
      - Extracted parasitics, with 12% more capacitance at the slow corner and 12% less at the
        fast corner than the nominal extraction, as sign-off times them
@@ -72,8 +73,9 @@ Clocks and resets
 
 ``clk_core`` (133 MHz) and ``clk_fmt`` (100 MHz) are asynchronous to each other. Each pin
 drives a ``sg13g2_buf_16`` beside it and then the block's own tree. The insertion delay from
-each clock pin to the block's registers and SRAM clock pins is at most 2.7 ns at the slow
-corner. Balance the host DMA and the formatters, which share the roots, to the insertion
+each clock pin to the block's registers and SRAM clock pins is specified at 2.7 ns at most at
+the slow corner, and the built clk_core tree is 10 ps over it (see the README's open items).
+Balance the host DMA and the formatters, which share the roots, to the insertion
 figures in the README's table of results, for the frozen design or the ECO, measured by
 ``make check-insertion`` from the clock pin to every sink. The port budgets below count from the mean clock arrival
 at the block's port registers.

@@ -686,7 +686,12 @@ and leaf clusters of at most 8 sinks (the kit's fanout limit). Insertion delay i
 clock pins included, by ``make check-insertion``.
 
 As built, each tree is the tree builder's H-tree from the die centre; the plan's trunk along
-the spine is not built. The strips' clock pins are taken off the clock while the tree is
+the spine is not built. The H-tree's branch points fall on the strips, and the legalizer moves
+such a buffer to the nearer edge of its strip. A tree net with pins on both sides of a strip
+is then routed around the strip's end, up to 1.7 mm for 350 um of spread. Each tree buffer
+within 60 um of a strip is therefore moved to the strip's other side when most of its driver
+and loads, counted over the strip's width, lie there. Nets whose loads stay on both sides keep
+their detour. The strips' clock pins are taken off the clock while the tree is
 built, and each strip is then clocked by a ``sg13g2_buf_8`` on the net that drives the nearest
 leaf buffer, so no macro tree and no balancing delay is built. Every clock buffer drives at
 most 8 sinks: a gated branch with more gets copies of its root buffer on the same input, and
@@ -702,6 +707,9 @@ Scan and clock gating
 Every flip-flop is a scan flip-flop. There are eight chains, stitched by location after
 placement. No chain mixes ``clk_core`` and ``clk_fmt``, and no chain ends on a synchronizer's
 first stage. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 40 ns.
+Case analysis holds ``scan_mode`` in both modes, so the tools neither buffer nor repair its net.
+The routed repair stage drives it from the west pin to the reset bypass through a
+``sg13g2_buf_8`` every 400 um.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, with ``scan_en`` on the test
 enable. Each lookahead entry is loaded through its own gated clock, and each channel gates its
 pipeline registers when idle.
@@ -734,9 +742,9 @@ replaced by cells of the updated library that compute the same function:
 
 The new cells take the original's place and the free sites beside it, with every other cell
 locked while they are legalized. Only the nets whose pins changed lose their wires; they are
-routed again by incremental global routing and detailed routing. The routed repair then runs on
-the updated kit's Liberty and extraction, followed by fill, extraction and GDS, as for the
-frozen design. The clock tree is the frozen layout's. Pins, outline, grid and the placement of every cell that the ECO does not
+routed again by incremental global routing and detailed routing. The routed repair then runs
+twice on the updated kit's Liberty and extraction, the second time on the first round's
+extracted routes, followed by fill, extraction and GDS, as for the frozen design. The clock tree is the frozen layout's. Pins, outline, grid and the placement of every cell that the ECO does not
 replace or move are the frozen layout's, which the ECO's sign-off checks. ``make check-eco-rules`` proves each rule on the cell functions and checks that
 every cone was rewired by one of them, and the ECO's sign-off configuration proves the final
 netlist equal to the frozen one.

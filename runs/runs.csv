@@ -40,3 +40,11 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 39,RTL a62f020 (flow cf1dd82),"make signoff from an empty build folder, stopped during sign-off's DRC",-0.419,-1.535,,,0,,,16_release.rst,"scan_mode repaired at placement and 30% routed slew margin: 60 slew pins, port skew met, setup missed on 12 endpoints; taken back"
 40,run 34,"full sign-off, release 1.0",0.088,0.00,0.669,0.017,0,0,1556088,16_release.rst,"signoff run signoff/sldc_enc.toml --record with the corrected open items"
 41,run 36,"full sign-off of the ECO, release 1.0",-0.484,-14.25,,0.072,0,0,1560600,16_release.rst,"signoff run signoff/sldc_enc_eco.toml --record with the corrected open items"
+42,run 34 (5_2_route),"routed repair trial: scan_mode repeaters, slow-net drivers, repair_design without buf_1 and buf_2",0.129,0.00,,0.006,0,0,,17_routed_repair.rst,"repeaters strung in reverse order and inserted before incremental routing started, so the port's net and one repeater net stayed unrouted; 4 slew pins at SRAM inputs; the own timing checks let the unannotated nets through (1% bar), now any fails"
+43,run 34 (5_2_route),"as run 42 with 0.35 ns of setup margin in the routed repair",0.131,0.00,,0.014,0,0,,17_routed_repair.rst,"6 endpoints under the margin, 5 cells resized; final setup unchanged from run 42, so the margin stays at 0.15 ns"
+44,run 34 (5_2_route),"routed repair trial with the string in order and inserted during incremental routing",-0.376,-0.672,,0.016,0,0,,17_routed_repair.rst,"slew violators 0; setup missed on 2 endpoints through three sg13g2_dlygate4sd3_1 that repair_design took as fanout buffers (2.9 ns), so delay cells join its don't-use list"
+45,run 34 (3_3_place),"tree buffers moved beside their pins at SRAM rows, routed repair of commit 4307a2a",0.007,0.00,,0.044,0,0,,17_routed_repair.rst,"tree nets routed over 300 um past their spread 50 to 38; insertion 2.910 to 2.730 ns; 1 slew pin (1.40 ns) and 1 fanout pin (an antenna diode as the ninth load)"
+46,run 36 (7_2_repair),second routed repair round of the ECO,-0.080,-0.395,,0.061,0,0,,17_routed_repair.rst,"ECO setup -0.484 to -0.080 ns (8 endpoints) and slew violators 84 to 0 at the slow corner; flow figures, not signed off"
+47,RTL a62f020 (flow 4307a2a),"make signoff from an empty build folder: frozen flow to GDS and views",0.033,0.00,0.946,0.060,0,0,1554892,17_routed_repair.rst,"slew 1 pin, clock pin slew 303.61 ps at 3 pins, port skew met; insertion 2.710 ns, kit margin 11 paths short (0.307 ns), -0.100 ns with 10% more capacitance, 258 density bins; the flow's final report with both corners in one session read -0.145 ns where sign-off read +0.033 ns"
+48,run 47,"full sign-off in make signoff, --record",0.033,0.00,0.946,0.060,0,0,1554892,17_routed_repair.rst,"SIGNOFF OPEN: 27 checks pass; open clocks (clock pin slew) and electrical (1 slew pin); IR 0.622%, power 110.9 mW, DRC 0, LVS clean"
+49,run 47,"ECO in make signoff, stopped in its first routed repair",,,,,,,,17_routed_repair.rst,"repair_antennas received signal 11 (setDiodeLoc, dbInst::getBBox) after the stage's detailed route; the antenna rounds of the ECO's repair stages now run in a session of their own (commit b4a5297)"
