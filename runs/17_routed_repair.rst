@@ -144,12 +144,28 @@ a row (``clknet_7_53_0_clk_core_regs``, 0.636 ns on one stage).
 
 The ECO beside it (run 49) stopped in its first routed repair: ``repair_antennas`` received
 signal 11 in ``setDiodeLoc`` after the stage's detailed route, with 10 antenna violations to
-repair. On the ECO the antenna rounds now run in a session of their own
-(``flow/route_antennas.tcl``, commit b4a5297; the frozen stage keeps its recipe). A first
-attempt to continue with ``make signoff-eco`` rebuilt the frozen repair stage, because the new
-make variables fell under the stage's ``REPAIR_%`` stamp, and was stopped after it had removed
-``5_3_repair.odb``; the variables were renamed (commit cbcb2d0). The ECO was then continued from
-run 49's ``7_1_eco.odb`` with the recipe's commands (``make ECO=1 final final-report gds``,
-``scripts/eco_except.py``, ``make ECO=1 views``, the ECO's sign-off and ``make ECO=1
-eco-checks``) as run 50. So run 47's build folder no longer holds its ``5_3_repair.odb``, and
-``make`` there would rebuild the frozen repair stage from run 47's routes.
+repair (one of them an SRAM data pin, four behind host input ports). Run in a session of its
+own (commit b4a5297) it stopped the same way, so the crash follows the data, not the session.
+On the ECO, ``flow/route_antennas.tcl`` (commit 83b256f) now reads ``check_antennas``' report,
+places an ``sg13g2_antennanp`` beside each violating pin, legalizes the diodes with every other
+cell locked and routes their nets again; on run 50's first round it placed 10 diodes in one
+round and left no violation. The frozen stages keep their recipe and stamps.
+
+A first attempt to continue with ``make signoff-eco`` rebuilt the frozen repair stage, because
+the new make variables fell under the stage's ``REPAIR_%`` stamp, and was stopped after it had
+removed ``5_3_repair.odb``; the variables were renamed (commit cbcb2d0). The ECO was then
+continued as run 50 from run 49's ``7_1_eco.odb`` and first repair round, by running each
+stage's recipe commands in order (antennas, extraction, second repair round, antennas, fill,
+GDS, ``scripts/eco_except.py``, views, the final report), since ``make`` would have rebuilt the
+stages whose scripts had changed. Run 47's build folder no longer holds its
+``5_3_repair.odb``, so ``make`` there would rebuild the frozen repair stage from run 47's routes.
+
+Run 50's final report, one mode and corner a session, on the updated kit::
+
+    final_report: func slow setup WNS -0.028 ns TNS -0.03 ns hold WNS 0.181 ns
+    final_report: func fast setup WNS 2.717 ns TNS 0.00 ns hold WNS 0.082 ns
+    final_report: shift slow setup WNS 27.518 ns TNS 0.00 ns hold WNS 0.181 ns
+    final_report: shift fast setup WNS 28.837 ns TNS 0.00 ns hold WNS 0.082 ns
+
+The one endpoint is again ``u_config_decoder.ctrl_write`` from ``s_axis_tdata[5]``. The slow
+corner has no slew, capacitance or fanout violator, against 84 slew pins in release 1.0's ECO.

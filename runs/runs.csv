@@ -48,3 +48,4 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 47,RTL a62f020 (flow 4307a2a),"make signoff from an empty build folder: frozen flow to GDS and views",0.033,0.00,0.946,0.060,0,0,1554892,17_routed_repair.rst,"slew 1 pin, clock pin slew 303.61 ps at 3 pins, port skew met; insertion 2.710 ns, kit margin 11 paths short (0.307 ns), -0.100 ns with 10% more capacitance, 258 density bins; the flow's final report with both corners in one session read -0.145 ns where sign-off read +0.033 ns"
 48,run 47,"full sign-off in make signoff, --record",0.033,0.00,0.946,0.060,0,0,1554892,17_routed_repair.rst,"SIGNOFF OPEN: 27 checks pass; open clocks (clock pin slew) and electrical (1 slew pin); IR 0.622%, power 110.9 mW, DRC 0, LVS clean"
 49,run 47,"ECO in make signoff, stopped in its first routed repair",,,,,,,,17_routed_repair.rst,"repair_antennas received signal 11 (setDiodeLoc, dbInst::getBBox) after the stage's detailed route; the antenna rounds of the ECO's repair stages now run in a session of their own (commit b4a5297)"
+50,run 47 (run 49's 7_1_eco),"ECO continued with the recipes' commands: diodes by flow/route_antennas.tcl, second routed repair round, fill, GDS, views",-0.028,-0.03,,0.082,0,,,17_routed_repair.rst,"flow figures, one corner a session: 1 endpoint (u_config_decoder.ctrl_write) at -0.028 ns; slew, capacitance and fanout violators 0; 10 antenna diodes placed by the script after the first round, none needed after the second; 1,211 replaced and 87 moved cells excepted"
