@@ -169,3 +169,28 @@ Run 50's final report, one mode and corner a session, on the updated kit::
 
 The one endpoint is again ``u_config_decoder.ctrl_write`` from ``s_axis_tdata[5]``. The slow
 corner has no slew, capacitance or fanout violator, against 84 slew pins in release 1.0's ECO.
+
+The ECO's sign-off (run 51) ended::
+
+    SIGNOFF OPEN sldc_enc_eco (not signed off): 28 passed; open: slack, clocks; not applicable: rebuilt, levels, faults, record
+
+=============================  =========================  =========================
+figure                          run 36 / 41                run 50 / 51
+=============================  =========================  =========================
+setup, func, slow               -0.484 ns, 105 endpoints   -0.028 ns, 1 endpoint
+hold, fast                      +0.072 ns                  +0.082 ns
+slew, capacitance, fanout       84 slew pins               met
+clock pin slew, typical         511.52 ps, 26 pins         333.8 ps, 3 pins
+port-register skew, slow        0.719 ns, 1 register       0.399 ns, met
+insertion, clk_core             3.056 ns                   2.834 ns
+spine density over 70%          74 bins                    68 bins
+IR drop                         0.613%                     0.639%
+power, workload, typical        112.8 mW                   112.4 mW
+banned cells, rules, kit        0, pass, pass              0, pass, pass
+update
+frozen placement, equivalence   pass                       pass
+DRC, LVS                        0 markers, clean           0 markers, clean
+=============================  =========================  =========================
+
+The ECO's own checks were run with their recipes' commands on run 50's database, since
+``make ECO=1 eco-checks`` would have rebuilt the ECO's stages first.

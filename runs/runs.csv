@@ -49,3 +49,4 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 48,run 47,"full sign-off in make signoff, --record",0.033,0.00,0.946,0.060,0,0,1554892,17_routed_repair.rst,"SIGNOFF OPEN: 27 checks pass; open clocks (clock pin slew) and electrical (1 slew pin); IR 0.622%, power 110.9 mW, DRC 0, LVS clean"
 49,run 47,"ECO in make signoff, stopped in its first routed repair",,,,,,,,17_routed_repair.rst,"repair_antennas received signal 11 (setDiodeLoc, dbInst::getBBox) after the stage's detailed route; the antenna rounds of the ECO's repair stages now run in a session of their own (commit b4a5297)"
 50,run 47 (run 49's 7_1_eco),"ECO continued with the recipes' commands: diodes by flow/route_antennas.tcl, second routed repair round, fill, GDS, views",-0.028,-0.03,,0.082,0,,,17_routed_repair.rst,"flow figures, one corner a session: 1 endpoint (u_config_decoder.ctrl_write) at -0.028 ns; slew, capacitance and fanout violators 0; 10 antenna diodes placed by the script after the first round, none needed after the second; 1,211 replaced and 87 moved cells excepted"
+51,run 50,"full sign-off of the ECO, --record",-0.028,-0.03,,0.082,0,0,,17_routed_repair.rst,"SIGNOFF OPEN: 28 checks pass (frozen placement, equivalence, electrical, DRC, LVS among them); open slack (1 endpoint, s_axis_tdata[31] to u_config_decoder.ctrl_write) and clocks (333.8 ps at 3 pins); IR 0.639%, power 112.4 mW; own checks: banned 0, rules, kit update and scan shift pass, insertion 2.834 ns, 68 spine density bins"
