@@ -27,8 +27,9 @@ from an empty build folder at commit 4307a2a built the frozen design (run 47), w
 ECO in that run (run 49) stopped in an OpenROAD crash in antenna repair; after the fix (commits
 b4a5297 to 83b256f) it was continued from run 49's replacement database with the stages' recipe
 commands (run 50), and its sign-off (run 51) ends SIGNOFF OPEN with setup missed by 0.028 ns on
-one endpoint and the same clock pin slew. The figures below come from those runs; no single
-`make signoff` at one commit has produced both. `signoff run --release` was not run, since its
+one endpoint and the same clock pin slew. The frozen figures below come from commit 4307a2a and
+the ECO's from its flow at commit 83b256f; no single `make signoff` at one commit has produced
+both. `signoff run --release` was not run, since its
 bars admit no open item. The RTL was frozen at commit 6a72816 and changed after that only where
 an rtl check gave the reason (`doc/design_review.rst`); the outline is fixed at a die of
 2,275.68 x 1,523.34 um (3.467 mm2).
