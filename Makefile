@@ -23,7 +23,7 @@ include $(KIT_UPDATE_DIR)/kit.mk
 export FLOW_DIR := $(ECO_DIR)
 export REPAIR_INPUT := 7_1_eco
 export REPAIR_OUTPUT := 7_2_repair
-export FINISH_INPUT := 7_3_repair
+export SECOND_REPAIR_OUTPUT := 7_3_repair
 SIM_DIR := $(ECO_DIR)/sim
 endif
 
@@ -187,21 +187,23 @@ $(F)/$(REPAIR_OUTPUT).odb: $(F)/repair.stamp
 	ROUTE_ANTENNA_ROUNDS=$(SPLIT_ANTENNA_ROUNDS) $(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/$(REPAIR_OUTPUT).log
 	$(if $(SPLIT_ANTENNA_SCRIPT),ANTENNA_STAGE=$(REPAIR_OUTPUT) $(OPENROAD) $(SPLIT_ANTENNA_SCRIPT) | tee $(F)/logs/$(REPAIR_OUTPUT)_antennas.log)
 
-# Second repair round of the ECO on the first round's routes
-# The first round's reroute of the changed nets left run 36 at -0.484 ns of setup where its repair
-# had read +0.011 ns, so the ECO extracts and repairs once more before the fill.
+# Second repair round on the first round's routes
+# The first round's reroute of the changed nets left the ECO of run 36 at -0.484 ns of setup where its
+# repair had read +0.011 ns, and run 47 with 1.402 ns of slew at a pin whose net it rerouted over
+# 3,283 um, so both layouts are extracted and repaired once more before the fill.
+SECOND_REPAIR_OUTPUT ?= 5_4_repair
 $(F)/repair2.stamp: $(F)/$(REPAIR_OUTPUT).odb FORCE
 	$(call stamp,second routed repair,$< flow/route_repair.tcl $(SPLIT_ANTENNA_SCRIPT) flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
 
-$(F)/7_3_repair.odb: $(F)/repair2.stamp
+$(F)/$(SECOND_REPAIR_OUTPUT).odb: $(F)/repair2.stamp
 	rm -f $@
 	EXTRACT_STAGE=$(REPAIR_OUTPUT) $(OPENROAD) flow/extract_stage.tcl | tee $(F)/logs/$(REPAIR_OUTPUT)_extract.log
-	REPAIR_INPUT=$(REPAIR_OUTPUT) REPAIR_OUTPUT=7_3_repair REPAIR_PORT_HOLDS=0 ROUTE_ANTENNA_ROUNDS=$(SPLIT_ANTENNA_ROUNDS) \
-	  $(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/7_3_repair.log
-	$(if $(SPLIT_ANTENNA_SCRIPT),ANTENNA_STAGE=7_3_repair $(OPENROAD) $(SPLIT_ANTENNA_SCRIPT) | tee $(F)/logs/7_3_repair_antennas.log)
+	REPAIR_INPUT=$(REPAIR_OUTPUT) REPAIR_OUTPUT=$(SECOND_REPAIR_OUTPUT) REPAIR_PORT_HOLDS=0 ROUTE_ANTENNA_ROUNDS=$(SPLIT_ANTENNA_ROUNDS) \
+	  $(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/$(SECOND_REPAIR_OUTPUT).log
+	$(if $(SPLIT_ANTENNA_SCRIPT),ANTENNA_STAGE=$(SECOND_REPAIR_OUTPUT) $(OPENROAD) $(SPLIT_ANTENNA_SCRIPT) | tee $(F)/logs/$(SECOND_REPAIR_OUTPUT)_antennas.log)
 
 # Fill, final database, DEF and netlist
-FINISH_INPUT ?= $(REPAIR_OUTPUT)
+FINISH_INPUT ?= $(SECOND_REPAIR_OUTPUT)
 export FINISH_INPUT
 $(F)/finish.stamp: $(F)/$(FINISH_INPUT).odb FORCE
 	$(call stamp,finish,$< flow/finish.tcl flow/extract.tcl $(SLOW_LIB_FILES) $(FAST_LIB_FILES),FINISH_FILL_CELLS RCX_RULES RC_CORNERS RC_CUT_OHMS)

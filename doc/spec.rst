@@ -690,8 +690,11 @@ the spine is not built. The H-tree's branch points fall on the strips, and the l
 such a buffer to the nearer edge of its strip. A tree net with pins on both sides of a strip
 is then routed around the strip's end, up to 1.7 mm for 350 um of spread. Each tree buffer
 within 60 um of a strip is therefore moved to the strip's other side when most of its driver
-and loads, counted over the strip's width, lie there. Nets whose loads stay on both sides keep
-their detour. The strips' clock pins are taken off the clock while the tree is
+and loads, counted over the strip's width, lie there. A load that still lies across a strip
+from its buffer is then moved to the nearest buffer on its own side at the same level of the
+same tree, below the same clock gate or pin, if that buffer has room under the fanout limit and
+is no farther away. Its clock and its number of buffers stay the same. Nets whose loads find no
+such buffer keep their detour. The strips' clock pins are taken off the clock while the tree is
 built, and each strip is then clocked by a ``sg13g2_buf_8`` on the net that drives the nearest
 leaf buffer, so no macro tree and no balancing delay is built. Every clock buffer drives at
 most 8 sinks: a gated branch with more gets copies of its root buffer on the same input, and

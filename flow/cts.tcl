@@ -208,6 +208,132 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $split buffer copies added to keep every clock buffer at $limit loads or fewer"
 
+# Move each clock load on the far side of an SRAM row from its buffer to a buffer on its own side
+# The tree builder clusters loads by distance over the rows, so one tree net can join loads in the
+# spine with others in a band. In run 47 such a leaf of channel 2's request registers was routed
+# round the end of hist_bank2's row and gave 303.61 ps of clock slew at its 3 band-side pins, and
+# 38 tree nets had over 300 um of wire beyond their pins' span. The load goes to the nearest buffer
+# on its side of the row that has room under the fanout limit, at the same level of the same tree
+# below the same clock gate or port, so that its clock and its number of buffers are unchanged, and
+# no farther away than its own buffer.
+proc clock_source {inst} {
+  set depth 0
+  while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $depth]
+    }
+    set inst $driver
+    incr depth
+    if {$depth > 40} {
+      error "cts: no clock source found above [$inst getName]"
+    }
+  }
+  return [list [$inst getName] $depth]
+}
+
+proc row_between {rows x1 y1 x2 y2} {
+  foreach row $rows {
+    set inside1 [expr {$x1 >= [$row xMin] && $x1 <= [$row xMax]}]
+    set inside2 [expr {$x2 >= [$row xMin] && $x2 <= [$row xMax]}]
+    if {!$inside1 && !$inside2} {
+      continue
+    }
+    if {($y1 < [$row yMin] && $y2 > [$row yMax]) || ($y2 < [$row yMin] && $y1 > [$row yMax])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend rows [$inst getBBox]
+  }
+}
+set drivers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {![regexp {^clknet_(?:[0-9]+_|leaf_|_)+(.*?)(?:_split[0-9]+)?$} [$net getName] -> tree]} {
+    continue
+  }
+  lappend drivers $inst
+  set driver_key($inst) [list $tree {*}[clock_source $inst]]
+  set driver_loads($inst) 0
+  set driver_moves($inst) {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr driver_loads($inst)
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend driver_moves($inst) $iterm
+      }
+    }
+  }
+  lappend key_drivers($driver_key($inst)) $inst
+}
+set regrouped 0
+set stranded 0
+foreach driver $drivers {
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm $driver_moves($driver) {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {![row_between $rows $driver_x $driver_y $load_x $load_y]} {
+      continue
+    }
+    set best ""
+    foreach other $key_drivers($driver_key($driver)) {
+      if {$other eq $driver || $driver_loads($other) >= $limit} {
+        continue
+      }
+      lassign [$other getLocation] other_x other_y
+      if {[row_between $rows $other_x $other_y $load_x $load_y]} {
+        continue
+      }
+      set distance [expr {abs($other_x - $load_x) + abs($other_y - $load_y)}]
+      if {$distance > abs($driver_x - $load_x) + abs($driver_y - $load_y)} {
+        continue
+      }
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set chosen $other
+      }
+    }
+    if {$best eq ""} {
+      incr stranded
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$chosen findITerm X] getNet]
+    incr driver_loads($chosen)
+    incr driver_loads($driver) -1
+    incr regrouped
+  }
+}
+set emptied 0
+foreach driver $drivers {
+  if {$driver_loads($driver) == 0} {
+    set net [[$driver findITerm X] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "cts: $regrouped clock loads moved to a buffer on their side of an SRAM row, $stranded left\
+  without one, $emptied emptied buffers removed"
+
 # Buffer each clock gate that drives more than one clock buffer
 # After the split a gate cell drives two or three root buffers apart from each other, and over the
 # routed wire the weak gate gave 1.09 ns of slew and the latest clk_core sink, 3.371 ns, in run 30.
