@@ -24,6 +24,7 @@ export FLOW_DIR := $(ECO_DIR)
 export REPAIR_INPUT := 7_1_eco
 export REPAIR_OUTPUT := 7_2_repair
 export SECOND_REPAIR_OUTPUT := 7_3_repair
+export FINISH_INPUT := 7_3_repair
 SIM_DIR := $(ECO_DIR)/sim
 endif
 
