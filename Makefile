@@ -432,12 +432,13 @@ $(KIT_UPDATE_DIR)/kit.mk: $(KIT_UPDATE_DIR)/kit_update.txt
 # Replace the banned cells on the frozen routed layout and route the changed nets
 # The frozen kit's Liberty times the banned cells that the replacement reads.
 $(ECO_DIR)/eco.stamp: $(FROZEN_DIR)/6_final.odb FORCE
-	$(call stamp,banned-cell replacement,$< flow/eco_replace.py flow/eco_rules.py,ECO_BANNED_CELLS ECO_STRONG_LOAD_PF ROUTE_ADJUSTMENTS ROUTE_END_ITERATION ROUTE_SEED ROUTE_DIODE ROUTE_ANTENNA_MARGIN ROUTE_ANTENNA_ROUNDS)
+	$(call stamp,banned-cell replacement,$< flow/eco_replace.py flow/eco_rules.py flow/route_antennas.tcl flow/corners.tcl flow/open.tcl,ECO_BANNED_CELLS ECO_STRONG_LOAD_PF ROUTE_ADJUSTMENTS ROUTE_END_ITERATION ROUTE_SEED ROUTE_DIODE ROUTE_ANTENNA_MARGIN ROUTE_ANTENNA_ROUNDS)
 
 $(ECO_DIR)/7_1_eco.odb: $(ECO_DIR)/eco.stamp
 	rm -f $@
 	ECO_DIR=$(ECO_DIR) ECO_FROZEN_DB=$(FROZEN_DIR)/6_final.odb SLOW_LIB_FILES="$(FROZEN_SLOW_LIB_FILES)" \
 	  $(OPENROAD_PYTHON) flow/eco_replace.py | tee $(ECO_DIR)/logs/7_1_eco.log
+	FLOW_DIR=$(ECO_DIR) ANTENNA_STAGE=7_1_eco $(OPENROAD) flow/route_antennas.tcl | tee $(ECO_DIR)/logs/7_1_eco_antennas.log
 
 # Build the ECO from the frozen layout: replacement, repair on the updated kit, fill, reports and GDS
 eco: $(FROZEN_DIR)/6_final.odb kit-update

@@ -220,12 +220,9 @@ route = (f"detailed_route -droute_end_iter {env['ROUTE_END_ITERATION']} -or_seed
          f"-output_drc {out}/7_1_route_drc.rpt -verbose 1")
 design.evalTclString(route)
 
-# Repair antennas that the new routes left, and route again
-for round_number in range(int(env["ROUTE_ANTENNA_ROUNDS"])):
-    if design.evalTclString("check_antennas") in ("0", ""):
-        break
-    design.evalTclString(f"repair_antennas {env['ROUTE_DIODE']} -ratio_margin {env['ROUTE_ANTENNA_MARGIN']}")
-    design.evalTclString(route)
+# Report the antennas that the new routes left
+# repair_antennas stops with signal 11 in setDiodeLoc on these routes too (run 55), so the diodes
+# are placed by flow/route_antennas.tcl in a session of its own.
 design.evalTclString(f"check_antennas -report_file {out}/7_1_antennas.rpt")
 design.evalTclString("global_connect")
 
