@@ -50,3 +50,6 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 49,run 47,"ECO in make signoff, stopped in its first routed repair",,,,,,,,17_routed_repair.rst,"repair_antennas received signal 11 (setDiodeLoc, dbInst::getBBox) after the stage's detailed route; the antenna rounds of the ECO's repair stages now run in a session of their own (commit b4a5297)"
 50,run 47 (run 49's 7_1_eco),"ECO continued with the recipes' commands: diodes by flow/route_antennas.tcl, second routed repair round, fill, GDS, views",-0.028,-0.03,,0.082,0,,,17_routed_repair.rst,"flow figures, one corner a session: 1 endpoint (u_config_decoder.ctrl_write) at -0.028 ns; slew, capacitance and fanout violators 0; 10 antenna diodes placed by the script after the first round, none needed after the second; 1,211 replaced and 87 moved cells excepted"
 51,run 50,"full sign-off of the ECO, --record",-0.028,-0.03,,0.082,0,0,,17_routed_repair.rst,"SIGNOFF OPEN: 28 checks pass (frozen placement, equivalence, electrical, DRC, LVS among them); open slack (1 endpoint, s_axis_tdata[31] to u_config_decoder.ctrl_write) and clocks (333.8 ps at 3 pins); IR 0.639%, power 112.4 mW; own checks: banned 0, rules, kit update and scan shift pass, insertion 2.834 ns, 68 spine density bins"
+52,run 47's placement (flow 8e3d677),"trial: tree stage with clock loads moved across the SRAM rows, and global route, 4 threads",-0.16,-0.27,0.35,-0.05,0,,,18_clock_regroup.rst,"70 loads moved, 44 without a buffer that has room; clock nets whose guides span more than 300 um beyond their pins 20 to 7; flow estimate after global-route repair"
+53,RTL a62f020 (flow 8e3d677),"make signoff from an empty build folder: frozen flow to GDS and views, two routed repair rounds",0.222,0.00,1.010,0.082,0,0,1552446,18_clock_regroup.rst,"sign-off figures; clock pin slew 86.15 ps, slew 0 pins; insertion 2.667 ns (check passes), kit margin 17 paths short (0.287 ns), -0.057 ns with 10% more capacitance, 259 density bins; the ECO branch stopped on a Makefile error (FINISH_INPUT inherited from the frozen make)"
+54,run 53,"full sign-off in make signoff, --record",0.222,0.00,1.010,0.082,0,0,1552446,18_clock_regroup.rst,"SIGNOFF FAIL: the pending row for electrical had nothing left under it (slew, capacitance and fanout pass); else open only clocks, port-register skew 0.513 ns at u_config_decoder.ctrl_write against 0.5 ns; 27 checks pass, IR 0.603%, power 110.1 mW, DRC 0, LVS clean; own checks: scan shift, four-state, outline and insertion pass"
