@@ -37,6 +37,7 @@ global_route -start_incremental
 set rounds 0
 set diodes 0
 set master [[ord::get_db] findMaster $::env(ROUTE_DIODE)]
+set prefix ANTENNA_$::env(ANTENNA_STAGE)
 while {[check_antennas -report_file $report] && $rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
   set nets {}
   dict for {pin net_name} [violating_pins $report] {
@@ -47,7 +48,10 @@ while {[check_antennas -report_file $report] && $rounds < $::env(ROUTE_ANTENNA_R
     set iterm [$inst findITerm [file tail $pin]]
     set net [$iterm getNet]
     set box [$iterm getBBox]
-    set diode [odb::dbInst_create $block $master ANTENNA_STAGE_${rounds}_$diodes]
+    set diode [odb::dbInst_create $block $master ${prefix}_${rounds}_$diodes]
+    if {$diode eq "NULL"} {
+      error "route_antennas: could not create the diode ${prefix}_${rounds}_$diodes"
+    }
     $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
@@ -58,7 +62,7 @@ while {[check_antennas -report_file $report] && $rounds < $::env(ROUTE_ANTENNA_R
   # Legalize the diodes with every other cell locked
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ANTENNA_STAGE_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -68,7 +72,7 @@ while {[check_antennas -report_file $report] && $rounds < $::env(ROUTE_ANTENNA_R
     $inst setPlacementStatus PLACED
   }
   foreach inst [$block getInsts] {
-    if {[string match ANTENNA_STAGE_* [$inst getName]]} {
+    if {[string match ${prefix}_* [$inst getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
