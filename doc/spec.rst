@@ -747,9 +747,11 @@ The new cells take the original's place and the free sites beside it, with every
 locked while they are legalized. Only the nets whose pins changed lose their wires; they are
 routed again by incremental global routing and detailed routing. The routed repair then runs
 twice on the updated kit's Liberty and extraction, the second time on the first round's
-extracted routes, followed by fill, extraction and GDS, as for the frozen design. On the ECO's
-routes OpenROAD's ``repair_antennas`` stops with a crash, so after each round the ECO places an
-``sg13g2_antennanp`` beside every pin that ``check_antennas`` reports and routes those nets again. The clock tree is the frozen layout's. Pins, outline, grid and the placement of every cell that the ECO does not
+extracted routes, followed by fill, extraction and GDS. The frozen design's routed repair
+also runs twice, since the first round's reroute can leave a slew or hold miss of its own. On the ECO's
+routes OpenROAD's ``repair_antennas`` stops with a crash, so after the replacement's routing
+and after each repair round the ECO places an ``sg13g2_antennanp`` beside every pin that
+``check_antennas`` reports and routes those nets again. The clock tree is the frozen layout's. Pins, outline, grid and the placement of every cell that the ECO does not
 replace or move are the frozen layout's, which the ECO's sign-off checks. ``make check-eco-rules`` proves each rule on the cell functions and checks that
 every cone was rewired by one of them, and the ECO's sign-off configuration proves the final
 netlist equal to the frozen one.

@@ -11,7 +11,7 @@ to Metal5 capacitance by 10%.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture shows the frozen routed layout of run 47 (`make image-final`): four macro rows (bucket
+The picture shows the frozen routed layout of run 53 (`make image-final`): four macro rows (bucket
 tables at the north and south edges, history banks around the central spine), the channel
 bands between them, the signal routes and the Metal5 and TopMetal1 grid.
 
@@ -20,51 +20,56 @@ bands between them, the signal routes and the Metal5 and TopMetal1 grid.
 Neither form is signed off. Release 1.0 is commit eea09f8 (runs 34 to 41 in
 `runs/16_release.rst`). Since then the routed repair strings repeaters on `scan_mode` and gives
 slow nets strong drivers, the tree stage moves tree buffers to the side of an SRAM row where
-their pins are, the ECO repairs twice on its routes and places its own antenna diodes, and the
-timing views leave out the SDC's driving cells (`runs/17_routed_repair.rst`). `make signoff`
-from an empty build folder at commit 4307a2a built the frozen design (run 47), whose sign-off
-(run 48) ends SIGNOFF OPEN with two checks open: clock pin slew at 3 pins and slew at 1 pin. The
-ECO in that run (run 49) stopped in an OpenROAD crash in antenna repair; after the fix (commits
-b4a5297 to 83b256f) it was continued from run 49's replacement database with the stages' recipe
-commands (run 50), and its sign-off (run 51) ends SIGNOFF OPEN with setup missed by 0.028 ns on
-one endpoint and the same clock pin slew. The frozen figures below come from commit 4307a2a and
-the ECO's from its flow at commit 83b256f; no single `make signoff` at one commit has produced
-both. `signoff run --release` was not run, since its
-bars admit no open item. The RTL was frozen at commit 6a72816 and changed after that only where
-an rtl check gave the reason (`doc/design_review.rst`); the outline is fixed at a die of
-2,275.68 x 1,523.34 um (3.467 mm2).
+their pins are (`runs/17_routed_repair.rst`) and then moves each clock load that still lies
+across a row to a buffer on its own side, the frozen layout gets a second routed repair round
+as the ECO has, and the ECO places its own antenna diodes after every routing stage
+(`runs/18_clock_regroup.rst`).
 
-The frozen design meets setup and hold at every corner and mode, port skew, the rtl check,
-equivalence, crossings, IR drop, power, DRC and LVS, with bench, coverage and mutants passing,
-and its own scan shift, four-state and outline checks pass. It misses the clock pin slew at 3
-pins, slew at 1 pin, the insertion delay by 10 ps, the kit-update margin on 11 paths, setup
-with 10% more capacitance and the local density. The ECO leaves no banned cell, is proved equal
-to the frozen netlist, keeps the frozen pins, outline and placement outside the cells it
-replaced or moved, and meets hold, slew, capacitance, fanout, port skew, IR drop, DRC and LVS;
-it misses setup by 0.028 ns on one host-input path, the clock pin slew at 3 pins, insertion
-(2.834 ns) and the spine density.
+`make signoff` from an empty build folder at commit 8e3d677 built the frozen design (run 53).
+Its sign-off (run 54) recorded SIGNOFF FAIL only because the open-item row for electrical
+had nothing left under it (slew, capacitance and fanout now pass); with that row removed, one
+check stays open: the port-register skew of `u_config_decoder.ctrl_write`, 0.513 ns against
+0.5 ns at the slow corner. The ECO branch of that run stopped on a Makefile error and then on
+OpenROAD crashes in antenna repair; each was fixed (commits bf5efc5, c7017df, 3aa5abe) and
+the ECO is being rebuilt on run 53's layout with `make signoff-eco`. Until its records land,
+the ECO column below is that of runs 50 and 51, the ECO of run 47 (flow at commit 83b256f,
+continued from a crashed stage with the stages' recipe commands). `signoff run --release` was
+not run, since its bars admit no open item. The RTL was frozen at commit 6a72816 and changed
+after that only where an rtl check gave the reason (`doc/design_review.rst`); the outline is
+fixed at a die of 2,275.68 x 1,523.34 um (3.467 mm2).
 
-| Target | Specification | Frozen design (runs 47, 48) | ECO (runs 50, 51) |
+The frozen design meets setup and hold at every corner and mode, slew, capacitance, fanout,
+clock pin slew, the rtl check, equivalence, crossings, IR drop, power, DRC and LVS, with bench,
+coverage and mutants passing, and its own scan shift, four-state, outline and insertion-delay
+checks pass. It misses the port-register skew at one register, the kit-update margin on 17
+paths, setup with 10% more capacitance, the 2.55 ns of insertion planned for the kit update,
+and the local density. The ECO of run 47 leaves no banned cell, is proved equal to that frozen
+netlist, keeps its pins, outline and placement outside the cells it replaced or moved, and
+meets hold, slew, capacitance, fanout, port skew, IR drop, DRC and LVS; it misses setup by
+0.028 ns on one host-input path, the clock pin slew at 3 pins, insertion (2.834 ns) and the
+spine density.
+
+| Target | Specification | Frozen design (runs 53, 54) | ECO of run 47 (runs 50, 51) |
 |---|---|---|---|
 | Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | 2,101 |
 | Single channel, records of 64 bytes or more | at least 1,000 bytes per 1,000 cycles | 1,000 | 1,000 |
-| Setup, func, slow corner | at least 0 | +0.033 ns | -0.028 ns, 1 endpoint (missed) |
-| Hold, func and shift, every corner | at least 0 | +0.060 ns at the fast corner | +0.082 ns at the fast corner |
+| Setup, func, slow corner | at least 0 | +0.222 ns | -0.028 ns, 1 endpoint (missed) |
+| Hold, func and shift, every corner | at least 0 | +0.082 ns at the fast corner | +0.082 ns at the fast corner |
 | Output hold and port budgets | met | met | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 1 pin at 1.402 ns at the slow corner (missed); capacitance and fanout met | met |
-| Clock pin slew, typical corner | at most 150 ps | 303.61 ps at 3 pins (missed) | 333.8 ps at 3 pins (missed) |
-| Port-register skew | within 0.5 ns of the mean | 0.358 ns | 0.399 ns |
-| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.710 ns (missed), clk_fmt 0.841 ns | clk_core 2.834 ns (missed), clk_fmt 0.857 ns |
-| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.622% (7.46 mV) | 0.639% (7.66 mV) |
-| Power, workload at 133 MHz, typical corner | | 110.9 mW | 112.4 mW |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | met |
+| Clock pin slew, typical corner | at most 150 ps | 86.15 ps | 333.8 ps at 3 pins (missed) |
+| Port-register skew | within 0.5 ns of the mean | 0.513 ns at 1 of 180 registers, slow corner (missed) | 0.399 ns |
+| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.667 ns (2.55 ns missed), clk_fmt 0.856 ns | clk_core 2.834 ns (missed), clk_fmt 0.857 ns |
+| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.603% (7.23 mV) | 0.639% (7.66 mV) |
+| Power, workload at 133 MHz, typical corner | | 110.1 mW | 112.4 mW |
 | rtl check against the RTL | pass | met | met |
 | Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 47's netlist |
 | Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,211 | 0 |
-| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | 11 of 37,155 paths short, worst 0.307 ns (missed) | not applicable |
-| Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | -0.100 ns (missed) | the ECO's own setup above |
-| Local density, spine and around banned cells | under 70% | 258 bins of 50 um over (missed) | 68 spine bins over (missed) |
+| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | 17 of 36,748 paths short, worst 0.287 ns (missed) | not applicable |
+| Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | -0.057 ns (missed) | the ECO's own setup above |
+| Local density, spine and around banned cells | under 70% | 259 bins of 50 um over (missed) | 68 spine bins over (missed) |
 | Cell count, depth 8 | about 31,000 (plan) | 57,869 logic cells at synthesis (11,911 flops) | |
-| Utilization | 52% at start | 51.81% at start, 68.20% routed | 68.37% routed |
+| Utilization | 52% at start | 51.81% at start, 68.13% routed | 68.37% routed |
 | Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | 0 markers, main and extra rules (density not checked) |
 | LVS | clean | clean | clean |
@@ -72,8 +77,8 @@ it misses setup by 0.028 ns on one host-input path, the clock pin slew at 3 pins
 | Four-state simulation, no unknown control output after reset | none | passes on the RTL and the synthesized netlist | not run |
 
 The timing figures are sign-off's; insertion, kit margin, raised capacitance and density are the
-project's own checks. Runs 47 to 51 and the trials before them (42 to 46) are described in
-`runs/17_routed_repair.rst`, runs 34 to 41 in `runs/16_release.rst`, the closure work before
+project's own checks. Runs 52 to 54 are described in `runs/18_clock_regroup.rst`, runs 47 to 51
+and the trials before them (42 to 46) in `runs/17_routed_repair.rst`, runs 34 to 41 in `runs/16_release.rst`, the closure work before
 them in `runs/09_wire_model.rst` to `runs/15_eco.rst`. The cell count is well above the plan's
 estimate at every accepted depth (50,589 at depth 4, 56,838 at depth 12, see
 `runs/04_lookahead_depth.rst`). The design was not padded or cut, and the count stays inside
@@ -114,8 +119,8 @@ and scan target check. From a clean clone with an empty build folder it passed i
 every stage of the frozen design to GDS and views, then runs two branches side by side: the
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
-checks. From an empty build folder it reached the frozen GDS in 66 minutes (run 34) to 88 minutes
-(run 47, beside trial runs) on 8 threads, and the ECO with its two repair rounds about an hour
+checks. From an empty build folder it reached the frozen GDS in 66 minutes (run 34) to 97 minutes
+(run 53, with two routed repair rounds, beside a CI run and a trial) on 8 threads, and the ECO with its two repair rounds about an hour
 more (runs 49 and 50); each sign-off run takes about an hour, most of it DRC. The stages save
 a database each and rerun only when the content of their inputs changes. Commit the updated
 `runs/signoff.csv` and `signoff/sldc_enc_eco.toml` (its frozen-placement exceptions, written by
@@ -138,26 +143,26 @@ Each item below stands in `signoff/pending` with its figure. The attempts on eac
 `runs/`.
 
 - Clock trees across the SRAM rows: the tree builder's H-tree puts branch buffers against the
-  rows, and a tree net with pins on both sides of a row is routed round the row's end, up to
-  1.7 mm for 350 um of spread. Moving such buffers to the side where their pins are (run 47)
-  took the clock pin slew from 25 pins to 3, met the port-register skew and brought clk_core's
-  insertion from 2.910 ns to 2.710 ns, still 10 ps over 2.7 ns (and over the 2.55 ns planned
-  for the frozen design). Nets whose loads stay on both sides of a row keep their detour; the
-  plan's trunk along the spine, with taps into each band through the crossings, is not built.
-- Slew on the frozen layout: one pin (`u_bank_arbiter.write_data[47]` D, 1.402 ns) is left of
-  71 in release 1.0. Antenna diodes of the routed repair can also push a net to nine loads
-  (seen in trial run 45, not in run 47).
-- The kit-update margin (11 paths through banned cells, worst 0.307 ns short) and setup with
-  10% more capacitance (-0.100 ns) are not kept, and the local density stays over 70% in 258
+  rows, and a tree net with pins on both sides of a row is routed round the row's end. Moving
+  such buffers to the side where their pins are (run 47), and then each load that still lies
+  across a row to a buffer on its own side (run 53), took the clock pin slew from 25 pins to
+  none, the routed clock nets with more than 300 um of detour from 50 to 20, and clk_core's
+  insertion from 2.910 ns to 2.667 ns, within 2.7 ns but over the 2.55 ns planned for the kit
+  update. Loads whose side has no buffer with room keep their detour: the port register
+  `u_config_decoder.ctrl_write` is clocked 0.513 ns after the port registers' mean, 13 ps over
+  the skew bar. The plan's trunk along the spine, with taps into each band through the
+  crossings, is not built.
+- The kit-update margin (17 paths through banned cells, worst 0.287 ns short) and setup with
+  10% more capacitance (-0.057 ns) are not kept, and the local density stays over 70% in 259
   bins. More setup margin in the routed repair did not change the final slack (run 43).
 - ECO setup: one path, from a host data input into `u_config_decoder.ctrl_write`, misses by
   0.028 ns (run 51). It carries hold delay cells that the port's hold budget asks for, because
   the capturing flop's clock comes late over a tree net routed round an SRAM row. The ECO's
   second routed repair round, added after release 1.0's -0.484 ns (three ECO runs: 32, 36 and
   50), took the rest.
-- `repair_antennas` stops with signal 11 in `setDiodeLoc` on the ECO's routes; the ECO places
-  its own diodes instead (`flow/route_antennas.tcl`). The frozen stages still use
-  `repair_antennas`.
+- `repair_antennas` stops with signal 11 in `setDiodeLoc` on the ECO's routes, in the
+  replacement stage too; the ECO places its own diodes instead (`flow/route_antennas.tcl`). The
+  frozen stages still use `repair_antennas`.
 - The flow's final report with both corners loaded in one session can differ from sign-off on
   input-port paths (-0.145 ns against +0.033 ns in run 47); `make final-report`, one corner a
   session, is the one to compare.
