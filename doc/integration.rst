@@ -74,7 +74,8 @@ Clocks and resets
 ``clk_core`` (133 MHz) and ``clk_fmt`` (100 MHz) are asynchronous to each other. Each pin
 drives a ``sg13g2_buf_16`` beside it and then the block's own tree. The insertion delay from
 each clock pin to the block's registers and SRAM clock pins is specified at 2.7 ns at most at
-the slow corner, and the built clk_core tree is 10 ps over it (see the README's open items).
+the slow corner, and the built frozen clk_core tree meets it (see the README's table of
+results).
 Balance the host DMA and the formatters, which share the roots, to the insertion
 figures in the README's table of results, for the frozen design or the ECO, measured by
 ``make check-insertion`` from the clock pin to every sink. The port budgets below count from the mean clock arrival
