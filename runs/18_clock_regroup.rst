@@ -116,3 +116,53 @@ replacement session then received signal 11 in ``repair_antennas`` (``setDiodeLo
 repair rounds had on run 47's ECO. The replacement now only reports its antennas, and
 ``flow/route_antennas.tcl`` places the diodes in a session of its own (commit c7017df): 16
 diodes in two rounds.
+
+ECO of run 53
+-------------
+
+Run 55 is the ECO of run 53, built with ``make signoff-eco`` in the same folder at commit
+3aa5abe after the fixes above, and run 56 its sign-off. The replacement took 1,211 banned
+instances (272 ``sg13g2_xor2_1``, 939 ``sg13g2_xnor2_1``) into 2,422 cells and placed 16
+antenna diodes in two rounds; the first routed repair round read -0.26 ns before repair and
+placed 8 diodes after its routes, and the second read +0.17 ns and needed none. The flow's
+final report, one corner a session, read +0.172 ns of setup and +0.006 ns of hold. The
+exceptions to the frozen placement are the 1,211 replaced instances and 20 cells that the
+repair moved. Sign-off ended::
+
+    SIGNOFF FAIL sldc_enc_eco (not signed off): 28 passed; failed: electrical; open: clocks; not applicable: rebuilt, levels, faults, record
+
+    capacitance/func/slow_1p08V_125C  fail  1 pins over; worst bucket_ram0.u_macro/A_DOUT[9] 68.04 fF (at most 64)
+    port_skew/func/slow_1p08V_125C/clk_core  fail  0.54251 ns (at most 0.5), u_config_decoder.ctrl_write$_DFF_PN0_/CLK at 2.606, mean 2.064; 1 of 180 port registers over
+
+``bucket_ram0``'s ``A_DOUT[9]`` drives 219 um of wire to its capture flop
+(``g_channel[0].u_bucket_manager.captured[9]``): 62.09 fF on the frozen layout, 1.9 fF inside the
+macro pin's limit, and 68.04 fF with 10% more Metal2 to Metal5 capacitance. The flow's design-rule
+report read one capacitance violator at the slow corner before each routed repair round and
+again on the final layout, so ``repair_design`` did not mend it. Neither the frozen layout nor the ECO
+keeps that capture flop at the macro pin, as the plan asks. The port-register skew is the frozen
+tree's (0.513 ns) with the raised capacitance; no pending row covered electrical, so the run
+is a FAIL, not OPEN.
+
+=============================  =========================  =========================
+figure                          run 50 / 51                run 55 / 56
+=============================  =========================  =========================
+setup, func, slow               -0.028 ns, 1 endpoint      +0.172 ns
+hold, fast                      +0.082 ns                  +0.006 ns
+slew, capacitance, fanout       met                        1 pin at 68.04 fF
+clock pin slew, typical         333.8 ps, 3 pins           89.82 ps, met
+port-register skew, slow        0.399 ns, met              0.543 ns, 1 register
+insertion, clk_core             2.834 ns                   2.781 ns
+IR drop                         0.639%                     0.614%
+power, workload, typical        112.4 mW                   111.5 mW
+frozen, equivalence             pass                       pass
+DRC, LVS                        0 markers, clean           0 markers, clean
+=============================  =========================  =========================
+
+The host-input path into ``u_config_decoder.ctrl_write`` that run 51 missed by 0.028 ns now
+passes: the frozen repair starts from a layout with +0.222 ns, and the moved clock loads took
+the detour off ``clknet_7_53_0_clk_core_regs``. The same flop's clock is still the latest of the
+port registers, through ``clkbuf_4_6_0_clk_core_regs``.
+
+Not done: the frozen tree was not rebuilt for ``ctrl_write``'s clock, and the ECO's repair was
+not given a buffer at SRAM output pins, since either change needs the frozen design or the ECO
+built and signed off again (about three hours).

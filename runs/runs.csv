@@ -53,3 +53,5 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 52,run 47's placement (flow 8e3d677),"trial: tree stage with clock loads moved across the SRAM rows, and global route, 4 threads",-0.16,-0.27,0.35,-0.05,0,,,18_clock_regroup.rst,"70 loads moved, 44 without a buffer that has room; clock nets whose guides span more than 300 um beyond their pins 20 to 7; flow estimate after global-route repair"
 53,RTL a62f020 (flow 8e3d677),"make signoff from an empty build folder: frozen flow to GDS and views, two routed repair rounds",0.222,0.00,1.010,0.082,0,0,1552446,18_clock_regroup.rst,"sign-off figures; clock pin slew 86.15 ps, slew 0 pins; insertion 2.667 ns (check passes), kit margin 17 paths short (0.287 ns), -0.057 ns with 10% more capacitance, 259 density bins; the ECO branch stopped on a Makefile error (FINISH_INPUT inherited from the frozen make)"
 54,run 53,"full sign-off in make signoff, --record",0.222,0.00,1.010,0.082,0,0,1552446,18_clock_regroup.rst,"SIGNOFF FAIL: the pending row for electrical had nothing left under it (slew, capacitance and fanout pass); else open only clocks, port-register skew 0.513 ns at u_config_decoder.ctrl_write against 0.5 ns; 27 checks pass, IR 0.603%, power 110.1 mW, DRC 0, LVS clean; own checks: scan shift, four-state, outline and insertion pass"
+55,run 53 (flow 3aa5abe),"ECO by make signoff-eco in run 53's build folder: replacement, antenna sessions, two routed repair rounds, fill, GDS, views",0.172,0.00,,0.006,0,0,1557570,18_clock_regroup.rst,"flow figures, one corner a session; 1,211 replaced by 2,422 cells, 24 antenna diodes placed by flow/route_antennas.tcl; 1,211 replaced and 20 moved cells excepted; own checks: banned 0, rules, kit update and scan shift pass, insertion 2.781 ns, 67 spine density bins"
+56,run 55,"full sign-off of the ECO, --record",0.172,0.00,,0.006,0,0,1557570,18_clock_regroup.rst,"SIGNOFF FAIL: 28 checks pass (slack, frozen placement, equivalence, DRC, LVS among them); failed electrical (capacitance 68.04 fF at bucket_ram0.u_macro/A_DOUT[9] against 64 fF, no pending row), open clocks (port-register skew 0.543 ns at u_config_decoder.ctrl_write); clock pin slew 89.82 ps, IR 0.614%, power 111.5 mW"

@@ -1257,91 +1257,24 @@ except = [
   "_214404_",
   "_215418_",
   "_215830_",
-  "_119689_",
+  "_118364_",
   "_119844_",
-  "_175059_",
-  "_175064_",
-  "_175126_",
-  "fanout37495",
-  "hold39765",
-  "hold39766",
-  "hold39767",
-  "hold39768",
-  "hold39769",
-  "hold39771",
-  "hold39772",
-  "hold39773",
-  "hold39774",
-  "hold39775",
-  "hold39776",
-  "hold39777",
-  "hold39778",
-  "hold39779",
-  "hold39780",
-  "hold39781",
-  "hold39782",
-  "hold39784",
-  "hold39785",
-  "hold39786",
-  "hold39787",
-  "hold39790",
-  "hold39791",
-  "hold39792",
-  "hold39793",
-  "hold39794",
-  "hold39795",
-  "hold39796",
-  "hold39797",
-  "hold39798",
-  "hold39799",
-  "hold39800",
-  "hold39801",
-  "hold39807",
-  "hold39808",
-  "hold39809",
-  "hold39810",
-  "hold39811",
-  "hold39812",
-  "hold39814",
-  "hold39817",
-  "hold39818",
-  "hold39822",
-  "hold39824",
-  "hold39825",
-  "hold39827",
-  "hold39834",
-  "hold39835",
-  "hold39836",
-  "hold39837",
-  "hold39857",
-  "hold39862",
-  "hold39870",
-  "hold39875",
-  "hold39881",
-  "hold39894",
-  "hold39906",
-  "hold39912",
-  "place29244",
-  "place29571",
-  "place29878",
+  "_122650_",
+  "fanout37467",
+  "g_channel[3].u_channel_encoder.u_scheme_select.staged_kind[0]$_DFF_P_",
+  "place29079",
+  "place29131",
+  "place29275",
+  "place29292",
+  "place29548",
   "place29882",
-  "place29884",
-  "place29886",
-  "place30056",
-  "place30274",
-  "place30275",
-  "place30299",
-  "place31606",
-  "place32556",
-  "place33744",
-  "place34407",
-  "place34583",
-  "place35326",
-  "place35392",
-  "place35475",
-  "place35548",
+  "place32826",
+  "place33745",
+  "place34006",
+  "place34115",
+  "place34319",
+  "place34649",
+  "place35169",
   "place35649",
-  "place35881",
-  "wire37999",
-  "wire38000"
+  "place35880"
 ]

@@ -30,10 +30,11 @@ Its sign-off (run 54) recorded SIGNOFF FAIL only because the open-item row for e
 had nothing left under it (slew, capacitance and fanout now pass); with that row removed, one
 check stays open: the port-register skew of `u_config_decoder.ctrl_write`, 0.513 ns against
 0.5 ns at the slow corner. The ECO branch of that run stopped on a Makefile error and then on
-OpenROAD crashes in antenna repair; each was fixed (commits bf5efc5, c7017df, 3aa5abe) and
-the ECO is being rebuilt on run 53's layout with `make signoff-eco`. Until its records land,
-the ECO column below is that of runs 50 and 51, the ECO of run 47 (flow at commit 83b256f,
-continued from a crashed stage with the stages' recipe commands). `signoff run --release` was
+OpenROAD crashes in antenna repair; each was fixed (commits bf5efc5, c7017df, 3aa5abe), and
+`make signoff-eco` in the same build folder at commit 3aa5abe built the ECO of run 53 (run 55).
+Its sign-off (run 56) ends SIGNOFF FAIL on one SRAM output pin over its capacitance limit, with
+the same port-register skew open. The frozen figures below come from commit 8e3d677 and the
+ECO's from commit 3aa5abe; the frozen flow is the same at both. `signoff run --release` was
 not run, since its bars admit no open item. The RTL was frozen at commit 6a72816 and changed
 after that only where an rtl check gave the reason (`doc/design_review.rst`); the outline is
 fixed at a die of 2,275.68 x 1,523.34 um (3.467 mm2).
@@ -43,33 +44,33 @@ clock pin slew, the rtl check, equivalence, crossings, IR drop, power, DRC and L
 coverage and mutants passing, and its own scan shift, four-state, outline and insertion-delay
 checks pass. It misses the port-register skew at one register, the kit-update margin on 17
 paths, setup with 10% more capacitance, the 2.55 ns of insertion planned for the kit update,
-and the local density. The ECO of run 47 leaves no banned cell, is proved equal to that frozen
-netlist, keeps its pins, outline and placement outside the cells it replaced or moved, and
-meets hold, slew, capacitance, fanout, port skew, IR drop, DRC and LVS; it misses setup by
-0.028 ns on one host-input path, the clock pin slew at 3 pins, insertion (2.834 ns) and the
-spine density.
+and the local density. The ECO leaves no banned cell, is proved equal to the frozen netlist,
+keeps the frozen pins, outline and placement outside the cells it replaced or moved, and meets
+setup, hold, slew, fanout, clock pin slew, IR drop, DRC and LVS; it misses the capacitance limit
+at one SRAM output pin (68.04 fF against 64 fF), the port-register skew at the same register
+(0.543 ns), insertion (2.781 ns) and the spine density.
 
-| Target | Specification | Frozen design (runs 53, 54) | ECO of run 47 (runs 50, 51) |
+| Target | Specification | Frozen design (runs 53, 54) | ECO (runs 55, 56) |
 |---|---|---|---|
 | Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | 2,101 |
 | Single channel, records of 64 bytes or more | at least 1,000 bytes per 1,000 cycles | 1,000 | 1,000 |
-| Setup, func, slow corner | at least 0 | +0.222 ns | -0.028 ns, 1 endpoint (missed) |
-| Hold, func and shift, every corner | at least 0 | +0.082 ns at the fast corner | +0.082 ns at the fast corner |
+| Setup, func, slow corner | at least 0 | +0.222 ns | +0.172 ns |
+| Hold, func and shift, every corner | at least 0 | +0.082 ns at the fast corner | +0.006 ns at the fast corner |
 | Output hold and port budgets | met | met | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | met |
-| Clock pin slew, typical corner | at most 150 ps | 86.15 ps | 333.8 ps at 3 pins (missed) |
-| Port-register skew | within 0.5 ns of the mean | 0.513 ns at 1 of 180 registers, slow corner (missed) | 0.399 ns |
-| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.667 ns (2.55 ns missed), clk_fmt 0.856 ns | clk_core 2.834 ns (missed), clk_fmt 0.857 ns |
-| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.603% (7.23 mV) | 0.639% (7.66 mV) |
-| Power, workload at 133 MHz, typical corner | | 110.1 mW | 112.4 mW |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | capacitance 68.04 fF at 1 SRAM output pin against 64 fF (missed); slew and fanout met |
+| Clock pin slew, typical corner | at most 150 ps | 86.15 ps | 89.82 ps |
+| Port-register skew | within 0.5 ns of the mean | 0.513 ns at 1 of 180 registers, slow corner (missed) | 0.543 ns at the same register (missed) |
+| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.667 ns (2.55 ns missed), clk_fmt 0.856 ns | clk_core 2.781 ns (missed), clk_fmt 0.874 ns |
+| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.603% (7.23 mV) | 0.614% (7.37 mV) |
+| Power, workload at 133 MHz, typical corner | | 110.1 mW | 111.5 mW |
 | rtl check against the RTL | pass | met | met |
-| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 47's netlist |
+| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 53's netlist |
 | Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,211 | 0 |
 | Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | 17 of 36,748 paths short, worst 0.287 ns (missed) | not applicable |
 | Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | -0.057 ns (missed) | the ECO's own setup above |
-| Local density, spine and around banned cells | under 70% | 259 bins of 50 um over (missed) | 68 spine bins over (missed) |
+| Local density, spine and around banned cells | under 70% | 259 bins of 50 um over (missed) | 67 spine bins over (missed) |
 | Cell count, depth 8 | about 31,000 (plan) | 57,869 logic cells at synthesis (11,911 flops) | |
-| Utilization | 52% at start | 51.81% at start, 68.13% routed | 68.37% routed |
+| Utilization | 52% at start | 51.81% at start, 68.13% routed | 68.28% routed |
 | Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | 0 markers, main and extra rules (density not checked) |
 | LVS | clean | clean | clean |
@@ -77,7 +78,7 @@ spine density.
 | Four-state simulation, no unknown control output after reset | none | passes on the RTL and the synthesized netlist | not run |
 
 The timing figures are sign-off's; insertion, kit margin, raised capacitance and density are the
-project's own checks. Runs 52 to 54 are described in `runs/18_clock_regroup.rst`, runs 47 to 51
+project's own checks. Runs 52 to 56 are described in `runs/18_clock_regroup.rst`, runs 47 to 51
 and the trials before them (42 to 46) in `runs/17_routed_repair.rst`, runs 34 to 41 in `runs/16_release.rst`, the closure work before
 them in `runs/09_wire_model.rst` to `runs/15_eco.rst`. The cell count is well above the plan's
 estimate at every accepted depth (50,589 at depth 4, 56,838 at depth 12, see
@@ -120,8 +121,8 @@ every stage of the frozen design to GDS and views, then runs two branches side b
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
 checks. From an empty build folder it reached the frozen GDS in 66 minutes (run 34) to 97 minutes
-(run 53, with two routed repair rounds, beside a CI run and a trial) on 8 threads, and the ECO with its two repair rounds about an hour
-more (runs 49 and 50); each sign-off run takes about an hour, most of it DRC. The stages save
+(run 53, with two routed repair rounds, beside a CI run and a trial) on 8 threads, and the ECO,
+with its antenna sessions and two repair rounds, 73 minutes more (run 55); each sign-off run takes about an hour, most of it DRC. The stages save
 a database each and rerun only when the content of their inputs changes. Commit the updated
 `runs/signoff.csv` and `signoff/sldc_enc_eco.toml` (its frozen-placement exceptions, written by
 `scripts/eco_except.py`) after such a run.
@@ -155,11 +156,11 @@ Each item below stands in `signoff/pending` with its figure. The attempts on eac
 - The kit-update margin (17 paths through banned cells, worst 0.287 ns short) and setup with
   10% more capacitance (-0.057 ns) are not kept, and the local density stays over 70% in 259
   bins. More setup margin in the routed repair did not change the final slack (run 43).
-- ECO setup: one path, from a host data input into `u_config_decoder.ctrl_write`, misses by
-  0.028 ns (run 51). It carries hold delay cells that the port's hold budget asks for, because
-  the capturing flop's clock comes late over a tree net routed round an SRAM row. The ECO's
-  second routed repair round, added after release 1.0's -0.484 ns (three ECO runs: 32, 36 and
-  50), took the rest.
+- ECO capacitance: `bucket_ram0`'s `A_DOUT[9]` drives 219 um of wire to its capture flop,
+  62.09 fF on the frozen layout (64 fF allowed) and 68.04 fF with the kit update's capacitance.
+  The plan keeps every SRAM read-data capture flop at its pin; the placement does not, and the
+  ECO's `repair_design` left the pin as it was. ECO setup, missed by 0.028 ns on run 47's ECO,
+  now passes (+0.172 ns).
 - `repair_antennas` stops with signal 11 in `setDiodeLoc` on the ECO's routes, in the
   replacement stage too; the ECO places its own diodes instead (`flow/route_antennas.tcl`). The
   frozen stages still use `repair_antennas`.
