@@ -163,6 +163,10 @@ passes: the frozen repair starts from a layout with +0.222 ns, and the moved clo
 the detour off ``clknet_7_53_0_clk_core_regs``. The same flop's clock is still the latest of the
 port registers, through ``clkbuf_4_6_0_clk_core_regs``.
 
+Hold passes by 6 ps at the fast corner (``g_array[0].u_compare_array.read_operand[3]``), though
+the repair rounds work to a hold margin of 0.08 ns; the second round's reroute and the fill come
+after its last hold repair.
+
 Not done: the frozen tree was not rebuilt for ``ctrl_write``'s clock, and the ECO's repair was
 not given a buffer at SRAM output pins, since either change needs the frozen design or the ECO
 built and signed off again (about three hours).

@@ -160,7 +160,9 @@ Each item below stands in `signoff/pending` with its figure. The attempts on eac
   62.09 fF on the frozen layout (64 fF allowed) and 68.04 fF with the kit update's capacitance.
   The plan keeps every SRAM read-data capture flop at its pin; the placement does not, and the
   ECO's `repair_design` left the pin as it was. ECO setup, missed by 0.028 ns on run 47's ECO,
-  now passes (+0.172 ns).
+  now passes (+0.172 ns). Its hold slack is +0.006 ns at the fast corner
+  (`g_array[0].u_compare_array.read_operand[3]`), though the repair rounds work to a hold margin
+  of 0.08 ns: the last round's reroute and the fill took the rest, with no round after them.
 - `repair_antennas` stops with signal 11 in `setDiodeLoc` on the ECO's routes, in the
   replacement stage too; the ECO places its own diodes instead (`flow/route_antennas.tcl`). The
   frozen stages still use `repair_antennas`.
