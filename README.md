@@ -115,8 +115,8 @@ bash .ci/run
 
 This runs `make test`: the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
-and scan target check. From a clean clone with an empty build folder it passed in 886 seconds
-(15 minutes) at commit f9f3e84. `make signoff` builds
+and scan target check. From a clean clone with an empty build folder it passed in 777 seconds
+(13 minutes) at commit 3c107ef. `make signoff` builds
 every stage of the frozen design to GDS and views, then runs two branches side by side: the
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
