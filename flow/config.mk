@@ -147,6 +147,10 @@ export STATIC_REPEATER_DISTANCE := 400
 # get this cell as their driver or beside it
 export REPAIR_SLEW_FRACTION := 0.8
 export REPAIR_SLEW_DRIVER := sg13g2_buf_8
+# SRAM outputs whose extracted load passes this, in pF, get this cell beside the pin; the macro pins
+# allow 0.064 pF, and 0.058 pF leaves room for the kit update's 10% more wire capacitance.
+export REPAIR_MACRO_CAP_LIMIT := 0.058
+export REPAIR_MACRO_DRIVER := sg13g2_buf_4
 # Buffers that repair_design may not use on the routed layout; without the delay cells on this list it
 # took sg13g2_dlygate4sd3_1 as its fanout buffer, three in series on one path (2.9 ns)
 export REPAIR_WEAK_BUFFERS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*

@@ -313,6 +313,7 @@ foreach driver $drivers {
     }
     if {$best eq ""} {
       incr stranded
+      lappend stranded_loads($driver) $iterm
       continue
     }
     $iterm disconnect
@@ -322,17 +323,174 @@ foreach driver $drivers {
     incr regrouped
   }
 }
-set emptied 0
+puts "cts: $regrouped clock loads moved to a buffer on their side of an SRAM row, $stranded left without one"
+
+# Hang the loads still across a row on copies of their branch, started from a buffer on their side
+# In run 53 a level-4 buffer in band N drove five level-7 buffers in the spine over 1,749 um of wire
+# round hist_bank0 (0.33 ns of wire delay), and behind them lay the latest register sinks (2.667 ns)
+# and the latest port register (u_config_decoder.ctrl_write). Its spine-side neighbour had no room,
+# but the buffer above its own driver stands in the spine. The loads that lie in one band are hung
+# on copies of their buffer and of the buffers above it, up to the nearest one that is on their side
+# of every row and has room, so that their clock and their number of buffers stay the same. The
+# copies stand along a path of one horizontal and one vertical run from that buffer to the loads'
+# centre, taken in the order that keeps its corner off the rows, so that no copy falls on a macro.
+proc clock_driver {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc band_of {rows y} {
+  set tops {}
+  foreach row $rows {
+    if {[$row yMax] < $y} {
+      lappend tops [$row yMax]
+    }
+  }
+  return [llength [lsort -unique $tops]]
+}
+
+set groups {}
 foreach driver $drivers {
-  if {$driver_loads($driver) == 0} {
-    set net [[$driver findITerm X] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr emptied
+  if {![info exists stranded_loads($driver)]} {
+    continue
+  }
+  set by_band {}
+  foreach iterm $stranded_loads($driver) {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    dict lappend by_band [band_of $rows $load_y] $iterm
+  }
+  dict for {band loads} $by_band {
+    lappend groups [list [lindex $driver_key($driver) 2] $driver $loads]
   }
 }
-puts "cts: $regrouped clock loads moved to a buffer on their side of an SRAM row, $stranded left\
-  without one, $emptied emptied buffers removed"
+set copies 0
+set rehung 0
+set unplaced 0
+foreach group [lsort -integer -index 0 $groups] {
+  lassign $group depth driver loads
+  set chain [list $driver]
+  set anchor [clock_driver $driver]
+  while {$anchor ne ""} {
+    set output [clock_output $anchor]
+    if {$output eq "NULL"} {
+      set anchor ""
+      break
+    }
+    lassign [$anchor getLocation] anchor_x anchor_y
+    set across 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {[row_between $rows $anchor_x $anchor_y $load_x $load_y]} {
+        set across 1
+        break
+      }
+    }
+    if {!$across && [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] < $limit} {
+      break
+    }
+    if {![string match sg13g2_buf_* [[$anchor getMaster] getName]]} {
+      set anchor ""
+      break
+    }
+    set chain [linsert $chain 0 $anchor]
+    set anchor [clock_driver $anchor]
+  }
+  if {$anchor eq ""} {
+    incr unplaced [llength $loads]
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  lassign [$anchor getLocation] anchor_x anchor_y
+  set corner_x $centre_x
+  set corner_y $anchor_y
+  foreach row $rows {
+    if {$corner_x >= [$row xMin] && $corner_x <= [$row xMax] && $corner_y >= [$row yMin] && $corner_y <= [$row yMax]} {
+      set corner_x $anchor_x
+      set corner_y $centre_y
+    }
+  }
+  set first [expr {abs($corner_x - $anchor_x) + abs($corner_y - $anchor_y)}]
+  set length [expr {$first + abs($centre_x - $corner_x) + abs($centre_y - $corner_y)}]
+  set net [clock_output $anchor]
+  set step 0
+  foreach original $chain {
+    incr step
+    set copy [odb::dbInst_create $block [$original getMaster] [$original getName]_side$copies]
+    set copy_net [odb::dbNet_create $block [[clock_output $original] getName]_side$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $net
+    [$copy findITerm X] connect $copy_net
+    set along [expr {double($length) * $step / [llength $chain]}]
+    if {$along <= $first && $first > 0} {
+      set x [expr {$anchor_x + ($corner_x - $anchor_x) * $along / $first}]
+      set y [expr {$anchor_y + ($corner_y - $anchor_y) * $along / $first}]
+    } else {
+      set rest [expr {$length - $first}]
+      set fraction [expr {$rest > 0 ? ($along - $first) / $rest : 1.0}]
+      set x [expr {$corner_x + ($centre_x - $corner_x) * $fraction}]
+      set y [expr {$corner_y + ($centre_y - $corner_y) * $fraction}]
+    }
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    set net $copy_net
+    incr copies
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+    incr rehung
+  }
+  puts "cts: [llength $loads] loads of [$driver getName] hung on [llength $chain] copies below [$anchor getName]"
+}
+puts "cts: $rehung clock loads across a row hung on $copies buffer copies, $unplaced with no buffer on their side above them"
+
+# Remove the buffers left without loads, and any above them that this empties
+set emptied 0
+while {1} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [clock_output $inst]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  if {!$removed} {
+    break
+  }
+  incr emptied $removed
+}
+puts "cts: $emptied emptied clock buffers removed"
 
 # Buffer each clock gate that drives more than one clock buffer
 # After the split a gate cell drives two or three root buffers apart from each other, and over the

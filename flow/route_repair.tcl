@@ -229,6 +229,45 @@ proc drive_slow_nets {fraction master} {
   puts "route_repair: [dict size $nets] nets over [expr {$limit * $fraction}] ns of slew: $sized drivers sized up to $master, $buffered given one beside them"
 }
 
+# Put a buffer beside each SRAM output pin whose routed load comes near the pin's limit
+# repair_design judges capacitance on its own wire estimate: on run 53's routes it left bucket_ram0
+# A_DOUT[9] at 62.09 fF against the macro pin's 64 fF, and the kit update's 10% more wire
+# capacitance took it to 68.04 fF in run 56. The design's limit is lowered to the value given, every
+# macro output over it is read from the extracted parasitics, and the cell given then drives the wire.
+proc drive_heavy_macro_outputs {limit master} {
+  set_max_capacitance $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_max_capacitance 1000 [current_design]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "route_repair: no shape for macro pin $name"
+    }
+    insert_buffer -buffer_cell $master -net [[$iterm getNet] getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name macro_drive_$buffered -net_name macro_drive_$buffered
+    puts "route_repair: $name drives its wire through $master"
+    incr buffered
+  }
+  puts "route_repair: $buffered macro outputs over [expr {$limit * 1000}] fF given a $master"
+}
+
 # Take the tree's non-default rules off its nets
 # Incremental global routing stops with GRT-0183 on a clock net that keeps the tree's rule; the
 # routed wires keep their widths and spacing.
@@ -305,6 +344,7 @@ set_dont_use $::env(REPAIR_WEAK_BUFFERS)
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 unset_dont_use $::env(REPAIR_WEAK_BUFFERS)
 drive_slow_nets $::env(REPAIR_SLEW_FRACTION) $::env(REPAIR_SLEW_DRIVER)
+drive_heavy_macro_outputs $::env(REPAIR_MACRO_CAP_LIMIT) $::env(REPAIR_MACRO_DRIVER)
 
 # Repair setup at the slow corner and hold at the fast corner
 # Setup repair may take buffers out here: global-route repair counted the port budgets from clock
