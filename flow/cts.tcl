@@ -332,8 +332,12 @@ puts "cts: $regrouped clock loads moved to a buffer on their side of an SRAM row
 # but the buffer above its own driver stands in the spine. The loads that lie in one band are hung
 # on copies of their buffer and of the buffers above it, up to the nearest one that is on their side
 # of every row and has room, so that their clock and their number of buffers stay the same. The
-# copies stand along a path of one horizontal and one vertical run from that buffer to the loads'
-# centre, taken in the order that keeps its corner off the rows, so that no copy falls on a macro.
+# copies stand along a path of one vertical and one horizontal run from that buffer to the loads'
+# centre, the horizontal run first only where the vertical one would cross a row. In run 58 the
+# horizontal run came first: a chain from the gated tree's root at the die centre to band N's west
+# end ran 1 mm along the spine's centre line beside the root wire from the clk_core pin, and the
+# global router took that root wire round through band N (2,385 um for 1,167 um, 0.3 ns later
+# at every gated sink).
 proc clock_driver {inst} {
   set input [$inst findITerm A]
   if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -426,12 +430,13 @@ foreach group [lsort -integer -index 0 $groups] {
   set centre_x [expr {$sum_x / [llength $loads]}]
   set centre_y [expr {$sum_y / [llength $loads]}]
   lassign [$anchor getLocation] anchor_x anchor_y
-  set corner_x $centre_x
-  set corner_y $anchor_y
+  set corner_x $anchor_x
+  set corner_y $centre_y
   foreach row $rows {
-    if {$corner_x >= [$row xMin] && $corner_x <= [$row xMax] && $corner_y >= [$row yMin] && $corner_y <= [$row yMax]} {
-      set corner_x $anchor_x
-      set corner_y $centre_y
+    if {$anchor_x >= [$row xMin] && $anchor_x <= [$row xMax]
+        && min($anchor_y, $centre_y) <= [$row yMax] && max($anchor_y, $centre_y) >= [$row yMin]} {
+      set corner_x $centre_x
+      set corner_y $anchor_y
     }
   }
   set first [expr {abs($corner_x - $anchor_x) + abs($corner_y - $anchor_y)}]
