@@ -127,6 +127,10 @@ export REPAIR_OUTPUT ?= 5_3_repair
 export REPAIR_SLEW_MARGIN := 10
 export REPAIR_CAP_MARGIN := 10
 export REPAIR_HOLD_MARGIN := 0.08
+# Hold repair on the routed layout may not take a path's setup slack below this. With no margin, the
+# ECO of run 58 put a delay cell on s_axis_tdata[18] ahead of all its loads, and the setup slack of
+# u_config_decoder.ctrl_write went from +0.099 ns on the repair's estimate to -0.207 ns extracted.
+export REPAIR_HOLD_SETUP_MARGIN := 0.3
 # Setup is repaired past zero, since the routes that the repair makes and the antenna diodes after
 # it took run 30 from +0.006 ns on the repair's estimate to -0.356 ns extracted.
 export REPAIR_SETUP_MARGIN := 0.15

@@ -351,7 +351,7 @@ drive_heavy_macro_outputs $::env(REPAIR_MACRO_CAP_LIMIT) $::env(REPAIR_MACRO_DRI
 # arrivals on unannotated wires and put up to 1.5 ns of hold delay cells on host inputs that have
 # 0.5 ns of hold slack without them, and hold is repaired again afterwards.
 repair_timing -setup -skip_pin_swap -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_HOLD_SETUP_MARGIN)
 
 # Strip long rebuffer chains and size their paths instead
 set chained [long_rebuffer_chains $::env(PLACE_MAX_REBUFFER_CHAIN)]
