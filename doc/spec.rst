@@ -693,16 +693,21 @@ within 60 um of a strip is therefore moved to the strip's other side when most o
 and loads, counted over the strip's width, lie there. A load that still lies across a strip
 from its buffer is then moved to the nearest buffer on its own side at the same level of the
 same tree, below the same clock gate or pin, if that buffer has room under the fanout limit and
-is no farther away. Its clock and its number of buffers stay the same. Nets whose loads find no
-such buffer keep their detour. The strips' clock pins are taken off the clock while the tree is
-built, and each strip is then clocked by a ``sg13g2_buf_8`` on the net that drives the nearest
-leaf buffer, so no macro tree and no balancing delay is built. Every clock buffer drives at
-most 8 sinks: a gated branch with more gets copies of its root buffer on the same input, and
-every clock gate that then drives more than one buffer drives a ``sg13g2_buf_16`` placed beside
-it instead. The tree builder balances the register tree against the gated branches with four or
-five delay buffers at its root. Leaf buffers whose sinks spread wide are not split after
-routing, so a few branches exceed the 150 ps clock pin slew at the typical corner (see the
-README's open items).
+is no farther away. The loads that find no such buffer are hung, by band, on copies of their
+buffer and of the buffers above it, up to the nearest buffer that lies on their side of every
+strip and has room. The copies stand along a path of one vertical and one horizontal run from
+that buffer to the loads' centre, vertical first unless that run would cross a strip, so that
+no copy falls on a macro and no chain runs beside the root wire along the spine. Each moved or
+rehung load keeps its clock and its number of buffers. Loads with no buffer on their side
+above them keep their detour.
+
+The strips' clock pins are taken off the clock while the tree is built, and each strip is then
+clocked by a ``sg13g2_buf_8`` on the net that drives the nearest leaf buffer, so no macro tree
+and no balancing delay is built. Every clock buffer drives at most 8 sinks: a gated branch with
+more gets copies of its root buffer on the same input, and every clock gate that then drives
+more than one buffer drives a ``sg13g2_buf_16`` placed beside it instead. The tree builder
+balances the register tree against the gated branches with four or five delay buffers at its
+root, which also repeat the root wire from the west pin to the die centre.
 
 Scan and clock gating
 ---------------------
@@ -748,7 +753,10 @@ locked while they are legalized. Only the nets whose pins changed lose their wir
 routed again by incremental global routing and detailed routing. The routed repair then runs
 twice on the updated kit's Liberty and extraction, the second time on the first round's
 extracted routes, followed by fill, extraction and GDS. The frozen design's routed repair
-also runs twice, since the first round's reroute can leave a slew or hold miss of its own. On the ECO's
+also runs twice, since the first round's reroute can leave a slew or hold miss of its own.
+Each round reads the extracted load of every SRAM output and puts a ``sg13g2_buf_4`` beside each
+pin over 58 fF, so that the kit update's 10% stays inside the pin's 64 fF, and its hold repair
+keeps 0.3 ns of setup slack on every path it delays, as the global-route stage does. On the ECO's
 routes OpenROAD's ``repair_antennas`` stops with a crash, so after the replacement's routing
 and after each repair round the ECO places an ``sg13g2_antennanp`` beside every pin that
 ``check_antennas`` reports and routes those nets again. The clock tree is the frozen layout's. Pins, outline, grid and the placement of every cell that the ECO does not

@@ -55,3 +55,12 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 54,run 53,"full sign-off in make signoff, --record",0.222,0.00,1.010,0.082,0,0,1552446,18_clock_regroup.rst,"SIGNOFF FAIL: the pending row for electrical had nothing left under it (slew, capacitance and fanout pass); else open only clocks, port-register skew 0.513 ns at u_config_decoder.ctrl_write against 0.5 ns; 27 checks pass, IR 0.603%, power 110.1 mW, DRC 0, LVS clean; own checks: scan shift, four-state, outline and insertion pass"
 55,run 53 (flow 3aa5abe),"ECO by make signoff-eco in run 53's build folder: replacement, antenna sessions, two routed repair rounds, fill, GDS, views",0.172,0.00,,0.006,0,0,1557570,18_clock_regroup.rst,"flow figures, one corner a session; 1,211 replaced by 2,422 cells, 24 antenna diodes placed by flow/route_antennas.tcl; 1,211 replaced and 20 moved cells excepted; own checks: banned 0, rules, kit update and scan shift pass, insertion 2.781 ns, 67 spine density bins"
 56,run 55,"full sign-off of the ECO, --record",0.172,0.00,,0.006,0,0,1557570,18_clock_regroup.rst,"SIGNOFF FAIL: 28 checks pass (slack, frozen placement, equivalence, DRC, LVS among them); failed electrical (capacitance 68.04 fF at bucket_ram0.u_macro/A_DOUT[9] against 64 fF, no pending row), open clocks (port-register skew 0.543 ns at u_config_decoder.ctrl_write); clock pin slew 89.82 ps, IR 0.614%, power 111.5 mW"
+57,run 53's placement (tree stage of 94cae38 with copies on the straight line),"trial: tree stage with loads across a row hung on copies of their branch, and global route, 8 threads",0.01,0.00,,-0.10,0,,,19_clock_branches.rst,"24 loads on 21 copies, 20 with no buffer on their side above them; hold repair at global route found 1,540 endpoints under the margin; clock nets whose guides span more than 300 um beyond their pins 4; one copy in band N with its input across hist_bank0"
+58,RTL a62f020 (flow 94cae38),"make signoff from an empty build folder: frozen flow to GDS and views, two routed repair rounds",0.195,0.00,1.069,0.080,0,0,1577793,19_clock_branches.rst,"sign-off figures (run 63); copies placed horizontal run first; global-route hold repair found 4,720 endpoints (worst -0.547 ns) and added 2.0% area; routed layout read +0.01 ns and +0.06 ns before repair; root wire clk_core_pin37592 2,385 um for 1,167 um; own checks: insertion 2.692 ns (mean 2.320 ns), port registers within 0.393 ns, kit margin 18 short (0.348 ns), -0.116 ns with 10% more capacitance, 282 density bins; scan shift, four-state, outline pass"
+59,run 58,"full sign-off in make signoff, --record",0.195,0.00,1.069,0.080,0,0,1577793,19_clock_branches.rst,"SIGNOFF FAIL: every clocks item passes (port-register skew 0.393 ns, clock pin slew 87.58 ps), but the pending row sldc_enc:clocks:* had nothing under it; 28 checks pass, IR 0.632%, power 110.9 mW, DRC 0, LVS clean"
+60,run 58 (flow 94cae38),"ECO in make signoff: replacement, antenna sessions, two routed repair rounds, fill, GDS, views",-0.207,-0.21,,0.077,0,,,19_clock_branches.rst,"flow figures, one corner a session: s_axis_tdata[18] to u_config_decoder.ctrl_write, behind a hold delay cell that the last hold repair put at the port (+0.099 ns before it); no SRAM output over 58 fF"
+61,run 60,"ECO sign-off in make signoff, stopped after its slack check",-0.207,-0.21,,,,,,19_clock_branches.rst,"slack failed on the same path (-0.20677 ns, 1 of 24,431 endpoints); electrical, clocks, equivalence and frozen placement had passed; stopped in DRC"
+62,run 53's placement (tree stage of f46d836),"trial: copies placed vertical run first; tree stage, global route and detailed route, 4 threads",0.00,0.00,,-0.01,0,,,19_clock_branches.rst,"global route: root wire straight, hold repair 920 endpoints (+0.100 ns, 0.6% area), +0.01 ns and +0.03 ns after repair, 4 clock nets over 300 um of guide detour; routed, before repair: insertion 2.597 ns at one sink (next 2.441 ns), mean 2.074 ns, port registers within 0.187 ns; stopped in the first routed repair round"
+63,run 58 (checkout de559fd),"full sign-off again after the stale rows were removed, --record",0.195,0.00,1.069,0.080,0,0,1577793,19_clock_branches.rst,"SIGNOFF PASS sldc_enc: 29 passed; port-register skew 0.393 ns, clock pin slew 87.58 ps, worst SRAM output 50.97 fF, IR 0.632%, power 110.9 mW, DRC 0, LVS clean"
+64,run 58 (flow 758d5c2),"ECO rebuilt from its first routed repair round in run 58's folder: make ECO=1 final final-report gds, exception list, make ECO=1 views",0.166,0.00,0.939,0.079,0,0,1582563,19_clock_branches.rst,"sign-off figures (run 65); hold repair keeps 0.3 ns of setup; -0.26 ns and +0.01 ns before the two rounds; 15 antenna diodes; 1,211 replaced and 41 moved cells excepted; own checks: rules, kit update, banned 0, scan shift pass, insertion 2.826 ns and 70 spine density bins fail"
+65,run 64,"full sign-off of the ECO, --record",0.166,0.00,0.939,0.079,0,0,1582563,19_clock_branches.rst,"SIGNOFF PASS sldc_enc_eco: 30 passed; port-register skew 0.434 ns, clock pin slew 90.45 ps, worst SRAM output 55.8 fF, IR 0.648%, power 112.4 mW, frozen placement and equivalence pass, DRC 0, LVS clean"

@@ -1257,24 +1257,45 @@ except = [
   "_214404_",
   "_215418_",
   "_215830_",
-  "_118364_",
-  "_119844_",
   "_122650_",
-  "fanout37467",
-  "g_channel[3].u_channel_encoder.u_scheme_select.staged_kind[0]$_DFF_P_",
+  "hold41220",
+  "hold41221",
+  "hold41222",
+  "hold41223",
+  "hold41224",
+  "hold41226",
+  "hold41228",
+  "hold41230",
+  "hold41231",
+  "hold41232",
+  "hold41234",
+  "hold41236",
+  "hold41237",
+  "hold41239",
+  "hold41240",
+  "hold41241",
+  "hold41242",
+  "hold41243",
+  "hold41244",
+  "hold41245",
+  "hold41246",
+  "hold41251",
+  "hold41254",
   "place29079",
-  "place29131",
-  "place29275",
-  "place29292",
-  "place29548",
+  "place29097",
+  "place29571",
+  "place29643",
   "place29882",
-  "place32826",
-  "place33745",
-  "place34006",
-  "place34115",
-  "place34319",
-  "place34649",
+  "place30473",
+  "place30637",
+  "place33690",
+  "place34062",
+  "place34190",
+  "place35133",
+  "place35165",
   "place35169",
-  "place35649",
-  "place35880"
+  "place35171",
+  "place35174",
+  "place35260",
+  "wire38181"
 ]
