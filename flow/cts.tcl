@@ -337,7 +337,11 @@ puts "cts: $regrouped clock loads moved to a buffer on their side of an SRAM row
 # horizontal run came first: a chain from the gated tree's root at the die centre to band N's west
 # end ran 1 mm along the spine's centre line beside the root wire from the clk_core pin, and the
 # global router took that root wire round through band N (2,385 um for 1,167 um, 0.3 ns later
-# at every gated sink).
+# at every gated sink). Where both runs would cross a row, the path goes round the row's nearer
+# end instead. In trial run 62 the request clock gate of channel 0 in band N and its load in the
+# spine both lay within hist_bank0's width, and the copies stood on either side of the row, so
+# their 181 um link was routed round the row's west end (1,855 um), 0.156 ns later than any other
+# clk_core sink (2.597 ns at req_operand[33]).
 proc clock_driver {inst} {
   set input [$inst findITerm A]
   if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -370,6 +374,16 @@ proc band_of {rows y} {
   return [llength [lsort -unique $tops]]
 }
 
+proc row_on_leg {rows x y1 y2} {
+  foreach row $rows {
+    if {$x >= [$row xMin] && $x <= [$row xMax] && min($y1, $y2) <= [$row yMax] && max($y1, $y2) >= [$row yMin]} {
+      return $row
+    }
+  }
+  return ""
+}
+
+set row_clearance [expr {20 * $dbu}]
 set groups {}
 foreach driver $drivers {
   if {![info exists stranded_loads($driver)]} {
@@ -430,17 +444,26 @@ foreach group [lsort -integer -index 0 $groups] {
   set centre_x [expr {$sum_x / [llength $loads]}]
   set centre_y [expr {$sum_y / [llength $loads]}]
   lassign [$anchor getLocation] anchor_x anchor_y
-  set corner_x $anchor_x
-  set corner_y $centre_y
-  foreach row $rows {
-    if {$anchor_x >= [$row xMin] && $anchor_x <= [$row xMax]
-        && min($anchor_y, $centre_y) <= [$row yMax] && max($anchor_y, $centre_y) >= [$row yMin]} {
-      set corner_x $centre_x
-      set corner_y $anchor_y
+  set path [list [list $anchor_x $anchor_y]]
+  set row [row_on_leg $rows $anchor_x $anchor_y $centre_y]
+  if {$row eq ""} {
+    lappend path [list $anchor_x $centre_y]
+  } elseif {[row_on_leg $rows $centre_x $anchor_y $centre_y] eq ""} {
+    lappend path [list $centre_x $anchor_y]
+  } else {
+    set west [expr {[$row xMin] - $row_clearance}]
+    set east [expr {[$row xMax] + $row_clearance}]
+    set end_x $east
+    if {abs($anchor_x - $west) + abs($centre_x - $west) < abs($anchor_x - $east) + abs($centre_x - $east)} {
+      set end_x $west
     }
+    lappend path [list $end_x $anchor_y] [list $end_x $centre_y]
   }
-  set first [expr {abs($corner_x - $anchor_x) + abs($corner_y - $anchor_y)}]
-  set length [expr {$first + abs($centre_x - $corner_x) + abs($centre_y - $corner_y)}]
+  lappend path [list $centre_x $centre_y]
+  set length 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
   set net [clock_output $anchor]
   set step 0
   foreach original $chain {
@@ -451,14 +474,17 @@ foreach group [lsort -integer -index 0 $groups] {
     [$copy findITerm A] connect $net
     [$copy findITerm X] connect $copy_net
     set along [expr {double($length) * $step / [llength $chain]}]
-    if {$along <= $first && $first > 0} {
-      set x [expr {$anchor_x + ($corner_x - $anchor_x) * $along / $first}]
-      set y [expr {$anchor_y + ($corner_y - $anchor_y) * $along / $first}]
-    } else {
-      set rest [expr {$length - $first}]
-      set fraction [expr {$rest > 0 ? ($along - $first) / $rest : 1.0}]
-      set x [expr {$corner_x + ($centre_x - $corner_x) * $fraction}]
-      set y [expr {$corner_y + ($centre_y - $corner_y) * $fraction}]
+    lassign [lindex $path end] x y
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+      lassign $from from_x from_y
+      lassign $to to_x to_y
+      set leg [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+      if {$leg > 0 && $along <= $leg} {
+        set x [expr {$from_x + ($to_x - $from_x) * $along / $leg}]
+        set y [expr {$from_y + ($to_y - $from_y) * $along / $leg}]
+        break
+      }
+      set along [expr {$along - $leg}]
     }
     $copy setLocation [expr {round($x)}] [expr {round($y)}]
     $copy setPlacementStatus PLACED
