@@ -417,7 +417,7 @@ KIT_UPDATE_INPUTS := scripts/kit_update.py flow/config.mk \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-.PHONY: kit-update check-kit-update check-kit-update-fault check-banned check-banned-fault
+.PHONY: kit-update check-kit-update check-kit-update-fault check-banned check-banned-fault check-eco-banned
 
 $(KIT_UPDATE_DIR)/kit_update.stamp: FORCE
 	$(call stamp,kit update,$(KIT_UPDATE_INPUTS),)
@@ -448,7 +448,10 @@ eco: $(FROZEN_DIR)/6_final.odb kit-update
 
 # The project's own checks of the ECO: no banned cell, the rules, the kit update, and the checks of
 # the final layout that the kit update bears on; equivalence with the frozen netlist, outline and pins are sign-off's
-eco-checks: check-eco-rules check-kit-update check-insertion check-scan-shift check-density
+# The banned-cell list is a prerequisite like the others, so that make -k still runs it when one of them fails.
+eco-checks: check-eco-rules check-kit-update check-insertion check-scan-shift check-density check-eco-banned
+
+check-eco-banned:
 	$(MAKE) check-banned BANNED_NETLIST=$(ECO_DIR)/6_final.v
 
 # Prove each replacement rule and check that every cone was rewired by one

@@ -697,17 +697,19 @@ is no farther away. The loads that find no such buffer are hung, by band, on cop
 buffer and of the buffers above it, up to the nearest buffer that lies on their side of every
 strip and has room. The copies stand along a path of one vertical and one horizontal run from
 that buffer to the loads' centre, vertical first unless that run would cross a strip, so that
-no copy falls on a macro and no chain runs beside the root wire along the spine. Each moved or
-rehung load keeps its clock and its number of buffers. Loads with no buffer on their side
-above them keep their detour.
+no copy falls on a macro and no chain runs beside the root wire along the spine. Where both
+runs would cross a strip, the path goes round the strip's nearer end, so that no link between
+two copies has to cross it. Each moved or rehung load keeps its clock and its number of
+buffers. Loads with no buffer on their side above them keep their detour.
 
 The strips' clock pins are taken off the clock while the tree is built, and each strip is then
 clocked by a ``sg13g2_buf_8`` on the net that drives the nearest leaf buffer, so no macro tree
 and no balancing delay is built. Every clock buffer drives at most 8 sinks: a gated branch with
 more gets copies of its root buffer on the same input, and every clock gate that then drives
 more than one buffer drives a ``sg13g2_buf_16`` placed beside it instead. The tree builder
-balances the register tree against the gated branches with four or five delay buffers at its
-root, which also repeat the root wire from the west pin to the die centre.
+balances the register tree against the gated branches with four delay buffers at the register
+tree's root, which also repeat its root wire from the west pin, and with delay buffers inside
+the gated branches (49 in all in run 69).
 
 Scan and clock gating
 ---------------------

@@ -64,3 +64,11 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 63,run 58 (checkout de559fd),"full sign-off again after the stale rows were removed, --record",0.195,0.00,1.069,0.080,0,0,1577793,19_clock_branches.rst,"SIGNOFF PASS sldc_enc: 29 passed; port-register skew 0.393 ns, clock pin slew 87.58 ps, worst SRAM output 50.97 fF, IR 0.632%, power 110.9 mW, DRC 0, LVS clean"
 64,run 58 (flow 758d5c2),"ECO rebuilt from its first routed repair round in run 58's folder: make ECO=1 final final-report gds, exception list, make ECO=1 views",0.166,0.00,0.939,0.079,0,0,1582563,19_clock_branches.rst,"sign-off figures (run 65); hold repair keeps 0.3 ns of setup; -0.26 ns and +0.01 ns before the two rounds; 15 antenna diodes; 1,211 replaced and 41 moved cells excepted; own checks: rules, kit update, banned 0, scan shift pass, insertion 2.826 ns and 70 spine density bins fail"
 65,run 64,"full sign-off of the ECO, --record",0.166,0.00,0.939,0.079,0,0,1582563,19_clock_branches.rst,"SIGNOFF PASS sldc_enc_eco: 30 passed; port-register skew 0.434 ns, clock pin slew 90.45 ps, worst SRAM output 55.8 fF, IR 0.648%, power 112.4 mW, frozen placement and equivalence pass, DRC 0, LVS clean"
+66,run 53's placement (tree stage of dda4f1d),"trial: copy paths round a row's nearer end where both runs cross it; tree stage, global route and detailed route, 6 threads",-0.01,-0.01,,-0.06,0,,,20_clean_signoff.rst,"global route: hold repair found 1,090 endpoints and placed 13 cells within the 0.3 ns setup bar; routed, before repair: insertion 2.542 ns (run 62: 2.597 ns at one sink), mean 2.186 ns (2.074 ns), port registers within 0.261 ns; the copy link of channel 0's request clock runs in the gap beside hist_bank0 (guides x 813..1108 um); root wire clk_core_pin37592 1,976 um for 1,167 um"
+67,run 66's placement,"probe: tree stage with -apply_ndr none, first global route only, 6 threads",,,,,,,,20_clean_signoff.rst,"clock nets with over 300 um of guide beyond their pins 184 (run 66: 187); the root wire's guides still leave the spine through band N; not adopted"
+68,run 66's tree,"probe: clock nets on Metal3 to Metal5, first global route only, 6 threads",,,,,,,,20_clean_signoff.rst,"clock nets with over 300 um of guide beyond their pins 190; the root wire still detours; not adopted"
+69,RTL a62f020 (flow dda4f1d),"make signoff from an empty build folder: frozen flow to GDS and views, two routed repair rounds, 8 threads",0.198,0.00,0.81,0.079,0,0,1549245,20_clean_signoff.rst,"sign-off figures (run 70), clk_fmt setup from the flow's final report; global route -0.01 ns and -0.06 ns (1,090 hold endpoints, 13 cells); routed +0.00 ns and -0.02 ns before repair; 1 SRAM output buffered; own checks: insertion 2.582 ns (mean 2.225 ns), kit margin 9 short (0.209 ns), -0.062 ns with 10% more capacitance, 250 density bins; scan shift, four-state, outline pass"
+70,run 69,"full sign-off in make signoff, --record",0.198,0.00,,0.079,0,0,1549245,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc: 29 passed; port-register skew 0.266 ns, clock pin slew 82.14 ps, worst SRAM output 50.39 fF, IR 0.636%, power 110.2 mW, DRC 0, LVS clean"
+71,run 69 (flow dda4f1d),"ECO in make signoff: replacement, antenna sessions, two routed repair rounds on the updated kit, fill, GDS, views",0.126,0.00,,0.080,0,0,1554369,20_clean_signoff.rst,"sign-off figures (run 72); -0.12 ns and +0.12 ns before the two rounds; 1,211 replaced by 2,422 cells, 19 antenna diodes; 1,211 replaced and 19 moved cells excepted; own checks: rules, kit update, scan shift and insertion (2.694 ns) pass, 68 spine density bins fail; the banned-cell list was skipped by make -k after the density failure and run by hand (0 instances)"
+72,run 71,"full sign-off of the ECO in make signoff, --record",0.126,0.00,,0.080,0,0,1554369,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc_eco: 30 passed; port-register skew 0.292 ns, clock pin slew 85.41 ps, worst SRAM output 55.18 fF, IR 0.656%, power 111.6 mW, frozen placement and equivalence pass, DRC 0, LVS clean"
+73,run 69 (checkout dda4f1d),"probe: signoff run --release of the frozen layout",0.198,0.00,,0.079,0,0,1549245,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc: 30 passed (record included); the kit's extra rules are left out of a release over 10,000 cells, and run 70 ran them"

@@ -1258,44 +1258,22 @@ except = [
   "_215418_",
   "_215830_",
   "_122650_",
-  "hold41220",
-  "hold41221",
-  "hold41222",
-  "hold41223",
-  "hold41224",
-  "hold41226",
-  "hold41228",
-  "hold41230",
-  "hold41231",
-  "hold41232",
-  "hold41234",
-  "hold41236",
-  "hold41237",
-  "hold41239",
-  "hold41240",
-  "hold41241",
-  "hold41242",
-  "hold41243",
-  "hold41244",
-  "hold41245",
-  "hold41246",
-  "hold41251",
-  "hold41254",
-  "place29079",
-  "place29097",
+  "_149368_",
+  "hold39358",
+  "hold39374",
+  "place29095",
+  "place29131",
   "place29571",
-  "place29643",
+  "place29713",
   "place29882",
-  "place30473",
   "place30637",
+  "place31905",
+  "place32566",
+  "place32626",
   "place33690",
-  "place34062",
-  "place34190",
-  "place35133",
-  "place35165",
-  "place35169",
-  "place35171",
-  "place35174",
-  "place35260",
-  "wire38181"
+  "place34334",
+  "place34668",
+  "place35446",
+  "place35880",
+  "wire38002"
 ]

@@ -11,64 +11,55 @@ to Metal5 capacitance by 10%.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture shows the frozen routed layout of run 58 (`scripts/layout_image.py`, as `make
+The picture shows the frozen routed layout of run 69 (`scripts/layout_image.py`, as `make
 image-final` runs it): four macro rows (bucket tables at the north and south edges, history
 banks around the central spine), the channel bands between them, the signal routes and the
 Metal5 and TopMetal1 grid.
 
 ## Status
 
-The frozen design is signed off: `make signoff` from an empty build folder at commit 94cae38
-built it (run 58), and its sign-off on that database, with the open-item rows that had nothing
-left under them removed (commit de559fd), ended SIGNOFF PASS with 29 checks (run 63). The ECO
-is signed off too. It was built on run 58's frozen routed database, first in that `make
-signoff` (run 60, which missed setup by 0.207 ns on one host input) and again from its first
-routed repair round at commit 758d5c2 (run 64), and it ended SIGNOFF PASS on its own
-configuration with 30 checks (run 65).
-
-Release 1.0 is still commit eea09f8 (runs 34 to 41 in `runs/16_release.rst`). The figures here
-do not come from one `make signoff` at one commit, and `signoff run --release` was not run.
-Since run 58 two flow changes were made and checked only in part. The tree stage now places
-its branch copies vertically first (commit f46d836), which trial run 62 took to detailed
-routing on the same placement: the root wire no longer detours, and clk_core's insertion read
-2.597 ns on its routes before repair. The routed repair's hold repair keeps 0.3 ns of setup
-(commit 758d5c2), with which the ECO was built (run 64). At the current commit `make signoff`
-would therefore build a frozen layout other than run 58's, and it has not been run there. The
-RTL was frozen at commit 6a72816 and changed after that only where an rtl check gave the reason
-(`doc/design_review.rst`); the outline is fixed at a die of 2,275.68 x 1,523.34 um
-(3.467 mm2).
+`make signoff` from an empty build folder at commit dda4f1d built the frozen layout (run 69)
+and its ECO (run 71), and the sign-off runs in that build ended SIGNOFF PASS with 29 checks for
+the frozen design (run 70) and 30 checks for the ECO (run 72). The project's own checks of the
+kit-update margin, of setup with 10% more capacitance and of local density fail on that build
+and stand in `signoff/pending`, so the design is not signed off as a whole: the sign-off
+command passes both layouts, and those three targets of the plan are missed. The earlier
+release 1.0, commit eea09f8 (runs 34 to 41 in `runs/16_release.rst`), was taken before either
+layout closed. The RTL was frozen at commit 6a72816 and changed after that only where an rtl
+check gave the reason (`doc/design_review.rst`). The outline is fixed at a die of 2,275.68 x
+1,523.34 um (3.467 mm2).
 
 The frozen design meets every sign-off check: setup and hold at every corner and mode, port
 budgets and port-register skew, slew, capacitance and fanout, clock pin slew, the rtl check,
 equivalence, crossings, IR drop, power, DRC and LVS, with bench, coverage and mutants passing.
 Its own scan shift, four-state, outline and insertion-delay checks pass. It misses the 2.55 ns
-of insertion planned for the kit update, the kit-update margin on 18 paths, setup with 10% more
-capacitance and the local density. The ECO leaves no banned cell, is proved equal to the frozen
-netlist, keeps the frozen pins, outline and placement outside the cells it replaced or moved,
-and meets every sign-off check; it misses insertion (2.826 ns against 2.7 ns) and the spine
-density, both of which follow the frozen layout.
+of insertion planned for the kit update (by 32 ps), the kit-update margin on 9 paths, setup
+with 10% more capacitance and the local density. The ECO leaves no banned cell, is proved
+equal to the frozen netlist, keeps the frozen pins, outline and placement outside the cells it
+replaced or moved, and meets every sign-off check and insertion (2.694 ns against 2.7 ns); it
+misses the spine density, which follows the frozen layout.
 
-| Target | Specification | Frozen design (runs 58, 63) | ECO (runs 64, 65) |
+| Target | Specification | Frozen design (runs 69, 70) | ECO (runs 71, 72) |
 |---|---|---|---|
 | Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | 2,101 |
 | Single channel, records of 64 bytes or more | at least 1,000 bytes per 1,000 cycles | 1,000 | 1,000 |
-| Setup, func, slow corner | at least 0 | +0.195 ns | +0.166 ns |
-| Hold, func and shift, every corner | at least 0 | +0.080 ns at the fast corner | +0.079 ns at the fast corner |
+| Setup, func, slow corner | at least 0 | +0.198 ns | +0.126 ns |
+| Hold, func and shift, every corner | at least 0 | +0.079 ns at the fast corner | +0.080 ns at the fast corner |
 | Output hold and port budgets | met | met | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (worst SRAM output 50.97 fF of 64 fF) | met (worst SRAM output 55.8 fF) |
-| Clock pin slew, typical corner | at most 150 ps | 87.58 ps | 90.45 ps |
-| Port-register skew | within 0.5 ns of the mean | 0.393 ns, slow corner | 0.434 ns, slow corner |
-| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.692 ns (2.55 ns missed), clk_fmt 0.851 ns | clk_core 2.826 ns (missed), clk_fmt 0.869 ns |
-| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.632% (7.58 mV) | 0.648% (7.78 mV) |
-| Power, workload at 133 MHz, typical corner | | 110.9 mW | 112.4 mW |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (worst SRAM output 50.39 fF of 64 fF) | met (worst SRAM output 55.18 fF) |
+| Clock pin slew, typical corner | at most 150 ps | 82.14 ps | 85.41 ps |
+| Port-register skew | within 0.5 ns of the mean | 0.266 ns, slow corner | 0.292 ns, slow corner |
+| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.582 ns (2.55 ns missed), clk_fmt 0.851 ns | clk_core 2.694 ns, clk_fmt 0.869 ns |
+| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.636% (7.64 mV) | 0.656% (7.88 mV) |
+| Power, workload at 133 MHz, typical corner | | 110.2 mW | 111.6 mW |
 | rtl check against the RTL | pass | met | met |
-| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 58's netlist |
+| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 69's netlist |
 | Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,211 | 0 |
-| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | 18 of 37,135 paths short, worst 0.348 ns (missed) | not applicable |
-| Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | -0.116 ns (missed) | the ECO's own setup above |
-| Local density, spine and around banned cells | under 70% | 282 bins of 50 um over (missed) | 70 spine bins over (missed) |
+| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | 9 of 36,691 paths short, worst 0.209 ns (missed) | not applicable |
+| Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | -0.062 ns (missed) | the ECO's own setup above |
+| Local density, spine and around banned cells | under 70% | 250 bins of 50 um over (missed) | 68 spine bins over (missed) |
 | Cell count, depth 8 | about 31,000 (plan) | 57,869 logic cells at synthesis (11,911 flops) | |
-| Utilization | 52% at start | 51.81% at start, 68.87% routed | 69.01% routed |
+| Utilization | 52% at start | 51.81% at start, 68.04% routed | 68.19% routed |
 | Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | 0 markers, main and extra rules (density not checked) |
 | LVS | clean | clean | clean |
@@ -76,7 +67,8 @@ density, both of which follow the frozen layout.
 | Four-state simulation, no unknown control output after reset | none | passes on the RTL and the synthesized netlist | not run |
 
 The timing figures are sign-off's; insertion, kit margin, raised capacitance and density are the
-project's own checks. Runs 57 to 65 are described in `runs/19_clock_branches.rst`, runs 52 to 56
+project's own checks. Runs 66 to 73 are described in `runs/20_clean_signoff.rst`, runs 57 to 65
+in `runs/19_clock_branches.rst`, runs 52 to 56
 in `runs/18_clock_regroup.rst`, runs 47 to 51 and the trials before them (42 to 46) in
 `runs/17_routed_repair.rst`, runs 34 to 41 in `runs/16_release.rst`, the closure work before
 them in `runs/09_wire_model.rst` to `runs/15_eco.rst`. The cell count is well above the plan's
@@ -119,10 +111,11 @@ and scan target check. From a clean clone with an empty build folder it passed i
 every stage of the frozen design to GDS and views, then runs two branches side by side: the
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
-checks. From an empty build folder it reached the frozen GDS in 66 minutes (run 34) to 98 minutes
-(runs 53 and 58, with two routed repair rounds, beside trials) on 8 threads, and the ECO, with
-its antenna sessions and two repair rounds, 56 to 73 minutes more (runs 60 and 55); each
-sign-off run takes about an hour, most of it DRC. The stages save
+checks. From an empty build folder it reached the frozen GDS and views in 99 minutes on 8
+threads (run 69, with two routed repair rounds), the ECO with its views 74 minutes later
+(run 71), and the whole target ended after 233 minutes; each sign-off run takes about an hour,
+most of it DRC, and a `--release` run, which leaves out the kit's extra DRC rules, about
+20 minutes. The stages save
 a database each and rerun only when the content of their inputs changes. Commit the updated
 `runs/signoff.csv` and `signoff/sldc_enc_eco.toml` (its frozen-placement exceptions, written by
 `scripts/eco_except.py`) after such a run.
@@ -146,22 +139,21 @@ Each item below stands in `signoff/pending` with its figure. The attempts on eac
 - Clock trees across the SRAM rows: the tree builder's H-tree puts branch buffers against the
   rows, and a tree net with pins on both sides of a row is routed round the row's end. Moving
   such buffers to the side where their pins are (run 47), each load that still lies across a
-  row to a buffer on its own side (run 53), and the loads left over onto copies of their branch
-  from a buffer on their side (run 58) took the clock pin slew from 25 pins to none and the
-  port-register skew from 0.513 ns to 0.393 ns. In run 58 one chain of copies ran along the
-  spine beside the root wire, which the router then took round band N (0.3 ns more at every
-  gated sink), so clk_core's insertion is 2.692 ns: within 2.7 ns, over the 2.55 ns planned,
-  and 2.826 ns on the ECO with the kit update's capacitance. The copies now run vertically
-  first; trial run 62 read 2.597 ns with them on its routes before repair, with one sink
-  0.16 ns behind the rest, but the frozen design has not been rebuilt with them. The plan's
-  trunk along the spine, with taps into each band through the crossings, is not built.
-- The kit-update margin (18 paths through banned cells, worst 0.348 ns short) and setup with
-  10% more capacitance (-0.116 ns) are not kept, and the local density stays over 70% in 282
-  bins. More setup margin in the routed repair did not change the final slack (run 43), and run
-  58's global-route hold repair added 2.0% of area against run 53's 0.9%.
-- The ECO's hold repair put a delay cell on a host input ahead of a setup-critical load and
-  missed setup by 0.207 ns (run 60); the routed repair's hold repair now keeps 0.3 ns of setup
-  (run 64). SRAM outputs over 58 fF now get a buffer at the pin; none of run 58's is that heavy.
+  row to a buffer on its own side (run 53), the loads left over onto copies of their branch
+  (run 58), and those copies' path round a row's nearer end where both of its runs would cross
+  the row (run 66) took the clock pin slew from 25 pins to none and the port-register skew from
+  0.513 ns to 0.266 ns. The global router still takes the root wire to the gated tree round
+  band N (1,976 um for 1,167 um), with or without the tree's non-default rule and with Metal3
+  open to clocks (runs 67 and 68), and the latest gated sinks sit behind three of the tree
+  builder's delay buffers. clk_core's insertion is 2.582 ns on the frozen layout, 32 ps over the
+  2.55 ns planned for the kit update, and 2.694 ns on the ECO. The plan's trunk along the
+  spine, with taps into each band through the crossings, is not built.
+- The kit-update margin (9 paths through banned cells, worst 0.209 ns short) and setup with
+  10% more capacitance (-0.062 ns) are not kept, and the local density stays over 70% in 250
+  bins. More setup margin in the routed repair did not change the final slack (run 43).
+- The routed repair's hold repair keeps 0.3 ns of setup (run 64), since the ECO of run 58 put a
+  delay cell on a host input ahead of a setup-critical load. SRAM outputs over 58 fF get a
+  buffer at the pin; run 69 buffered one (`bucket_ram0` `A_DOUT[9]`).
 - `repair_antennas` stops with signal 11 in `setDiodeLoc` on the ECO's routes, in the
   replacement stage too; the ECO places its own diodes instead (`flow/route_antennas.tcl`). The
   frozen stages still use `repair_antennas`.
