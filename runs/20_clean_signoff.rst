@@ -4,8 +4,8 @@ Branch copies round a row's end, and one make signoff for both layouts
 Run 58's layout was signed off, but the tree stage and the routed repair had changed after it,
 so the figures of the frozen design and its ECO did not come from one build. Run 66 is a trial
 of the tree stage on run 53's placement; runs 67 and 68 are probes of the first global route;
-run 69 is ``make signoff`` from an empty build folder at commit dda4f1d, and runs 70 to 72 are
-its sign-off runs and its ECO.
+run 69 is ``make signoff`` from an empty build folder at commit dda4f1d, runs 70 to 72 are its
+sign-off runs and its ECO, and runs 73 to 75 are release runs on that build.
 
 The late sink of run 62
 -----------------------
@@ -144,6 +144,17 @@ this build's ``runs/signoff.csv`` and frozen-placement exceptions) ended::
 
 A release leaves out the kit's extra DRC rules for a design of over 10,000 cells (a note of the
 command); the plain sign-off runs 70 and 72 ran them and found no marker.
+
+After the records of runs 66 to 73 were committed (commit aadf786, which changes no flow input
+of either layout), both configurations were run with ``--release`` in the same build, at that
+commit::
+
+    run 74  SIGNOFF PASS sldc_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    run 75  SIGNOFF PASS sldc_enc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Commit aadf786 is release 1.0. The own checks that fail on this build (kit-update margin,
+setup with 10% more capacitance, local density of both layouts) stand in ``signoff/pending``
+under the project's own keys, and both release runs passed with those rows listed.
 
 Not done
 --------

@@ -72,3 +72,5 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 71,run 69 (flow dda4f1d),"ECO in make signoff: replacement, antenna sessions, two routed repair rounds on the updated kit, fill, GDS, views",0.126,0.00,,0.080,0,0,1554369,20_clean_signoff.rst,"sign-off figures (run 72); -0.12 ns and +0.12 ns before the two rounds; 1,211 replaced by 2,422 cells, 19 antenna diodes; 1,211 replaced and 19 moved cells excepted; own checks: rules, kit update, scan shift and insertion (2.694 ns) pass, 68 spine density bins fail; the banned-cell list was skipped by make -k after the density failure and run by hand (0 instances)"
 72,run 71,"full sign-off of the ECO in make signoff, --record",0.126,0.00,,0.080,0,0,1554369,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc_eco: 30 passed; port-register skew 0.292 ns, clock pin slew 85.41 ps, worst SRAM output 55.18 fF, IR 0.656%, power 111.6 mW, frozen placement and equivalence pass, DRC 0, LVS clean"
 73,run 69 (checkout dda4f1d),"probe: signoff run --release of the frozen layout",0.198,0.00,,0.079,0,0,1549245,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc: 30 passed (record included); the kit's extra rules are left out of a release over 10,000 cells, and run 70 ran them"
+74,run 69 (commit aadf786),"signoff run --release of the frozen layout, release 1.0",0.198,0.00,,0.079,0,0,1549245,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults"
+75,run 71 (commit aadf786),"signoff run --release of the ECO, release 1.0",0.126,0.00,,0.080,0,0,1554369,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc_eco: 31 passed; not applicable: rebuilt, levels, faults"

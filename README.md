@@ -23,11 +23,14 @@ and its ECO (run 71), and the sign-off runs in that build ended SIGNOFF PASS wit
 the frozen design (run 70) and 30 checks for the ECO (run 72). The project's own checks of the
 kit-update margin, of setup with 10% more capacitance and of local density fail on that build
 and stand in `signoff/pending`, so the design is not signed off as a whole: the sign-off
-command passes both layouts, and those three targets of the plan are missed. The earlier
-release 1.0, commit eea09f8 (runs 34 to 41 in `runs/16_release.rst`), was taken before either
-layout closed. The RTL was frozen at commit 6a72816 and changed after that only where an rtl
-check gave the reason (`doc/design_review.rst`). The outline is fixed at a die of 2,275.68 x
-1,523.34 um (3.467 mm2).
+command passes both layouts, and those three targets of the plan are missed.
+
+Release 1.0 is commit aadf786: on that build, at that commit, `signoff run --release` ended
+SIGNOFF PASS for `sldc_enc` (run 74) and for `sldc_enc_eco` (run 75). The commit that earlier
+versions of this file named release 1.0 (eea09f8, runs 34 to 41) ended SIGNOFF OPEN and was
+never run with `--release`; aadf786 replaces it. The RTL was frozen at commit 6a72816 and
+changed after that only where an rtl check gave the reason (`doc/design_review.rst`). The
+outline is fixed at a die of 2,275.68 x 1,523.34 um (3.467 mm2).
 
 The frozen design meets every sign-off check: setup and hold at every corner and mode, port
 budgets and port-register skew, slew, capacitance and fanout, clock pin slew, the rtl check,
@@ -67,7 +70,7 @@ misses the spine density, which follows the frozen layout.
 | Four-state simulation, no unknown control output after reset | none | passes on the RTL and the synthesized netlist | not run |
 
 The timing figures are sign-off's; insertion, kit margin, raised capacitance and density are the
-project's own checks. Runs 66 to 73 are described in `runs/20_clean_signoff.rst`, runs 57 to 65
+project's own checks. Runs 66 to 75 are described in `runs/20_clean_signoff.rst`, runs 57 to 65
 in `runs/19_clock_branches.rst`, runs 52 to 56
 in `runs/18_clock_regroup.rst`, runs 47 to 51 and the trials before them (42 to 46) in
 `runs/17_routed_repair.rst`, runs 34 to 41 in `runs/16_release.rst`, the closure work before
