@@ -159,6 +159,18 @@ under the project's own keys, and both release runs passed with those rows liste
 Not done
 --------
 
+The same stage read as in run 58 (wire delay from each clock buffer to its latest load) on run
+69's layout puts the longest clock wires on the upper levels, which the global router routes
+beside the signals::
+
+    buffer                        at (um)      loads  output   latest load  wire
+    clkbuf_2_0_0_clk_core_regs    (437, 737)   4      1.598    1.808        0.210 ns
+    clk_core_pin_buffer37612      (12, 759)    2      0.211    0.390        0.178 ns   (run 53: 0.085 ns)
+    clkbuf_7_29_0_clk_core_regs   (745, 635)   5      2.124    2.290        0.166 ns
+    clkbuf_1_0_0_clk_core_regs    (859, 763)   4      1.276    1.442        0.166 ns
+    clkbuf_2_1_0_clk_core         (624, 820)   2      1.072    1.227        0.154 ns
+
+The root wire and ``clkbuf_2_1_0_clk_core``'s net lie on the path to the latest sinks.
 The root wire's detour and the latest gated branches keep clk_core's insertion at 2.582 ns on
 the frozen layout, 32 ps over the plan's 2.55 ns, and the ECO's at 2.694 ns leaves no room for
 another change to the tree. The plan's trunk along the spine is not built. The kit-update margin,

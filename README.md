@@ -109,8 +109,8 @@ bash .ci/run
 
 This runs `make test`: the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
-and scan target check. From a clean clone with an empty build folder it passed in 780 seconds
-(13 minutes) at commit 758d5c2. `make signoff` builds
+and scan target check. From a clean clone with an empty build folder and an empty home folder
+it passed in 719 seconds (12 minutes) at commit 63071ad. `make signoff` builds
 every stage of the frozen design to GDS and views, then runs two branches side by side: the
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
