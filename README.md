@@ -136,8 +136,8 @@ a database each and rerun only when the content of their inputs changes. Commit 
 
 ## Open items
 
-Each item below stands in `signoff/pending` with its figure. The attempts on each are in
-`runs/`.
+The first two items stand in `signoff/pending` with their figures, and the others are known
+limits of the flow, the bench and the specification. The attempts on each are in `runs/`.
 
 - Clock trees across the SRAM rows: the tree builder's H-tree puts branch buffers against the
   rows, and a tree net with pins on both sides of a row is routed round the row's end. Moving
