@@ -25,6 +25,10 @@ export REPAIR_INPUT := 7_1_eco
 export REPAIR_OUTPUT := 7_2_repair
 export SECOND_REPAIR_OUTPUT := 7_3_repair
 export FINISH_INPUT := 7_3_repair
+# The ECO repairs on the updated kit's own extraction, so it needs no margin corner
+export REPAIR_MARGIN_CAP_SCALE := 1
+# The ECO keeps the frozen clock tree, so it takes out no delay buffer
+export REPAIR_CLOCK_LATE_BAR := 0
 SIM_DIR := $(ECO_DIR)/sim
 endif
 
@@ -180,7 +184,7 @@ SPLIT_ANTENNA_ROUNDS := $(ROUTE_ANTENNA_ROUNDS)
 endif
 
 $(F)/repair.stamp: $(F)/$(REPAIR_INPUT).odb FORCE
-	$(call stamp,routed repair,$< flow/route_repair.tcl $(SPLIT_ANTENNA_SCRIPT) flow/clock_split.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+	$(call stamp,routed repair,$< flow/route_repair.tcl scripts/scale_rcx_rules.py $(SPLIT_ANTENNA_SCRIPT) flow/clock_split.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
 
 $(F)/$(REPAIR_OUTPUT).odb: $(F)/repair.stamp
 	rm -f $@
@@ -194,7 +198,7 @@ $(F)/$(REPAIR_OUTPUT).odb: $(F)/repair.stamp
 # 3,283 um, so both layouts are extracted and repaired once more before the fill.
 SECOND_REPAIR_OUTPUT ?= 5_4_repair
 $(F)/repair2.stamp: $(F)/$(REPAIR_OUTPUT).odb FORCE
-	$(call stamp,second routed repair,$< flow/route_repair.tcl $(SPLIT_ANTENNA_SCRIPT) flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+	$(call stamp,second routed repair,$< flow/route_repair.tcl scripts/scale_rcx_rules.py $(SPLIT_ANTENNA_SCRIPT) flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
 
 $(F)/$(SECOND_REPAIR_OUTPUT).odb: $(F)/repair2.stamp
 	rm -f $@

@@ -158,6 +158,18 @@ export REPAIR_MACRO_DRIVER := sg13g2_buf_4
 # Buffers that repair_design may not use on the routed layout; without the delay cells on this list it
 # took sg13g2_dlygate4sd3_1 as its fanout buffer, three in series on one path (2.9 ns)
 export REPAIR_WEAK_BUFFERS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*
+# The frozen layout keeps the plan's margin for the kit update. Setup is repaired at a third corner too,
+# the slow one with Metal2 to Metal5 capacitance times this scale (1 turns the corner off), and each
+# endpoint of a path through an XOR2, XNOR2 or MUX4 cell is repaired against this much more setup
+# uncertainty per such cell on the path, plus this share of the path's net delay.
+export REPAIR_MARGIN_CAP_SCALE := 1.1
+export REPAIR_KIT_CELL_MARGIN := 0.15
+export REPAIR_KIT_WIRE_SHARE := 0.05
+export REPAIR_KIT_BANNED_CELLS := sg13g2_mux4_1 sg13g2_xor2_1 sg13g2_xnor2_1
+# Delay buffers of the tree builder whose every clk_core sink arrives later than this on the routed
+# layout, in ns, are taken out (0 keeps them); the plan keeps 2.55 ns of insertion on the frozen
+# layout, so that the kit update's capacitance stays within the 2.7 ns limit.
+export REPAIR_CLOCK_LATE_BAR := 2.55
 
 # Finish and stream
 export FINISH_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -2,7 +2,36 @@
 source flow/open.tcl
 source flow/corners.tcl
 source flow/extract.tcl
-open_corners $::env(REPAIR_INPUT).odb
+
+# Read the corners, with the margin corner when the capacitance scale asks for one
+# The margin corner times setup with the slow views on the rules with Metal2 to Metal5 capacitance
+# raised, so that the frozen layout keeps the slack that the kit update's capacitance takes.
+set ::repair_corners {slow fast}
+if {$::env(REPAIR_MARGIN_CAP_SCALE) != 1} {
+  set ::repair_corners {slow fast margin}
+  foreach {corner detour scale} $::env(RC_CORNERS) {
+    if {$corner eq "slow"} {
+      lappend ::env(RC_CORNERS) margin $detour [expr {$scale * $::env(REPAIR_MARGIN_CAP_SCALE)}]
+    }
+  }
+  define_corners {*}$::repair_corners
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+    read_liberty -corner margin $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(FLOW_DIR)/$::env(REPAIR_INPUT).odb
+  read_sdc $::env(SDC_FILE)
+  set_corner_wire_rc $::repair_corners
+  set layers $::env(FLOOR_SIGNAL_LAYERS)
+  set_routing_layers -signal $::env(FLOOR_MIN_ROUTING_LAYER)-[lindex $layers end] \
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-[lindex $layers end]
+  set_dont_use $::env(PLACE_DONT_USE)
+} else {
+  open_corners $::env(REPAIR_INPUT).odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 free_scan_enable_for_shift
@@ -38,7 +67,7 @@ proc net_pins {} {
 
 # Report the extracted figures at both corners
 proc report_corners {} {
-  foreach corner {slow fast} {
+  foreach corner $::repair_corners {
     report_corner_slacks $corner
     report_design_rule_counts $corner
   }
@@ -50,6 +79,9 @@ proc report_corners {} {
 proc read_repair_parasitics {} {
   read_spef -corner slow $::env(FLOW_DIR)/$::env(REPAIR_INPUT).slow.spef
   read_spef -corner fast $::env(FLOW_DIR)/$::env(REPAIR_INPUT).fast.spef
+  if {"margin" in $::repair_corners} {
+    read_spef -corner margin $::env(FLOW_DIR)/$::env(REPAIR_INPUT).margin.spef
+  }
 }
 read_repair_parasitics
 read_sdc $::env(SDC_FILE)
@@ -285,6 +317,104 @@ set ::static_port $::env(STATIC_PORT)
 set removed [remove_static_input_diodes $::env(STATIC_PORT) $::env(ROUTE_DIODE)]
 puts "route_repair: $removed antenna diodes taken off $::env(STATIC_PORT)"
 
+# Take out the tree builder's delay buffers above sinks that arrive too late on the routed layout
+# The tree builder balances on estimated wires and puts delay buffers on branches that look early.
+# On run 69's routes the 25 bucket capture registers of channel 0 sat below three of them and were
+# clk_core's latest sinks, 2.582 ns late against 2.519 ns for the next, over the plan's 2.55 ns.
+# A delay buffer whose every sink arrives later than the bar is bypassed, the lowest one on each
+# branch, when its driver stays within the fanout limit; the repair below then sees the new arrivals.
+proc clock_sink_late {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
+    if {$path ne "NULL" && [regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+      return [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  return ""
+}
+
+# List the clock pins below a clock net, through buffers, inverters and clock gates
+proc clock_pins_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set outputs [lmap other [$inst getITerms] { expr {[$other isOutputSignal] && [$other getNet] ne "NULL" ? $other : [continue]} }]
+      set master [[$inst getMaster] getName]
+      set repeater [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+      if {$repeater && ![llength $outputs]} {
+        continue
+      }
+      if {[llength $outputs] == 1 && ($repeater || [string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        lappend nets [[lindex $outputs 0] getNet]
+        continue
+      }
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+proc bypass_late_delay_buffers {clock bar fanout_limit} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_*_$clock [$inst getName]]} {
+      continue
+    }
+    set pins [clock_pins_below [[$inst findITerm X] getNet]]
+    set late [lmap pin $pins {clock_sink_late [get_pins $pin] $clock}]
+    if {![llength $late] || "" in $late || [tcl::mathfunc::min {*}$late] <= $bar} {
+      continue
+    }
+    dict set candidates [$inst getName] [list $pins [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+  }
+
+  # Keep the lowest candidate of each branch, whose sinks no other candidate's sinks contain
+  set bypassed 0
+  dict for {name figures} $candidates {
+    lassign $figures pins earliest latest
+    set lowest 1
+    dict for {other other_figures} $candidates {
+      if {$other ne $name && [llength [lindex $other_figures 0]] < [llength $pins]
+          && [lindex $other_figures 0 0] in $pins} {
+        set lowest 0
+      }
+    }
+    if {!$lowest} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set driver_loads [llength [lmap iterm [$input getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+    if {$driver_loads - 1 + [llength $loads] > $fanout_limit} {
+      puts "route_repair: $name kept, its driver would have [expr {$driver_loads - 1 + [llength $loads]}] loads"
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts [format "route_repair: %s bypassed, %d sinks below it arrived %.3f to %.3f ns late" $name [llength $pins] $earliest $latest]
+    incr bypassed
+  }
+  puts "route_repair: $bypassed delay buffers of $clock bypassed above sinks later than $bar ns"
+}
+if {$::env(REPAIR_CLOCK_LATE_BAR) > 0} {
+  bypass_late_delay_buffers clk_core $::env(REPAIR_CLOCK_LATE_BAR) $::env(CTS_CLUSTER_SIZE)
+}
+
 # Track the netlist changes in the global router
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -346,7 +476,77 @@ unset_dont_use $::env(REPAIR_WEAK_BUFFERS)
 drive_slow_nets $::env(REPAIR_SLEW_FRACTION) $::env(REPAIR_SLEW_DRIVER)
 drive_heavy_macro_outputs $::env(REPAIR_MACRO_CAP_LIMIT) $::env(REPAIR_MACRO_DRIVER)
 
-# Repair setup at the slow corner and hold at the fast corner
+# Repair each endpoint of a path through a banned-to-be cell against the kit-update margin
+# The plan keeps 0.15 ns of setup slack per XOR2, XNOR2 or MUX4 cell on a path plus 5% of its net
+# delay, so that their replacement by the ECO still meets timing. Each such endpoint's clock pin gets
+# its clock's setup uncertainty plus the largest margin of its paths, for this session only: the
+# database carries no constraint, and later stages read the SDC alone.
+proc keep_kit_margin {cells cell_margin wire_share} {
+  set uncertainty {}
+  set source [open $::env(SDC_FILE)]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^set_clock_uncertainty -setup (\S+) \[get_clocks (\S+)\]} $line -> value clock]} {
+      dict set uncertainty $clock $value
+    }
+  }
+  close $source
+  set banned {}
+  foreach master $cells {
+    lappend banned {*}[get_cells -quiet -hierarchical * -filter "ref_name == $master"]
+  }
+  if {![llength $banned]} {
+    puts "route_repair: no cell of $cells, so no kit-update margin is set"
+    return
+  }
+  set outputs [get_pins -of_objects $banned -filter "direction == output"]
+  set margins {}
+  set ports 0
+  foreach path_end [find_timing_paths -path_delay max -through $outputs -group_path_count 10000000 \
+                      -endpoint_path_count 3 -unique_paths_to_endpoint -slack_max 2.0] {
+    set count 0
+    set wire 0.0
+    set previous_arrival 0.0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set is_port [get_property $pin is_port]
+      set direction [get_property $pin direction]
+      set driver [expr {$is_port ? $direction eq "input" : $direction eq "output"}]
+      if {$driver && !$is_port && [get_property [get_cells -of_objects $pin] ref_name] in $cells} {
+        incr count
+      }
+      if {!$driver} {
+        set wire [expr {$wire + $arrival - $previous_arrival}]
+      }
+      set previous_arrival $arrival
+    }
+    set endpoint [get_property $path_end endpoint]
+    if {[get_property $endpoint is_port]} {
+      incr ports
+      continue
+    }
+    set clock_pin [get_property $path_end endpoint_clock_pin]
+    set clock [get_name [get_property $path_end endpoint_clock]]
+    if {$clock_pin eq "" || ![dict exists $uncertainty $clock]} {
+      error "route_repair: no clock pin or setup uncertainty for [get_full_name $endpoint]"
+    }
+    set margin [expr {$cell_margin * $count + $wire_share * $wire}]
+    set name [get_full_name $clock_pin]
+    if {![dict exists $margins $name] || [lindex [dict get $margins $name] 0] < $margin} {
+      dict set margins $name [list $margin [dict get $uncertainty $clock]]
+    }
+  }
+  dict for {name figures} $margins {
+    lassign $figures margin base
+    set_clock_uncertainty -setup [expr {$base + $margin}] [get_pins $name]
+  }
+  set largest [tcl::mathfunc::max 0.0 {*}[lmap figures [dict values $margins] {lindex $figures 0}]]
+  puts "route_repair: kit-update margin on [dict size $margins] endpoints of paths through [llength $banned] cells, up to [format %.3f $largest] ns, $ports port endpoints left at the port budget"
+}
+keep_kit_margin $::env(REPAIR_KIT_BANNED_CELLS) $::env(REPAIR_KIT_CELL_MARGIN) $::env(REPAIR_KIT_WIRE_SHARE)
+report_worst_slack -max
+
+# Repair setup at the slow and margin corners and hold at the fast corner
 # Setup repair may take buffers out here: global-route repair counted the port budgets from clock
 # arrivals on unannotated wires and put up to 1.5 ns of hold delay cells on host inputs that have
 # 0.5 ns of hold slack without them, and hold is repaired again afterwards.
