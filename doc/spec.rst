@@ -666,6 +666,11 @@ west end, beside the host demultiplexer, and their bucket managers near the midd
 the slot loop between the two meets timing with repeaters. Output FIFOs 1 and 3 sit at the east
 end of the spine rather than in their bands.
 
+Local density is not kept under 70%. After routing, 64 of the spine's 180 bins of 50 um and 187
+bins around the banned cells are over it (run 76). Placement leaves 16 bins over, and the clock
+tree stage, with its 2,852 ``sg13g2_buf_16`` tree buffers and its hold repair, adds most of the
+rest.
+
 Power grid and clocks
 ---------------------
 
@@ -709,7 +714,11 @@ more gets copies of its root buffer on the same input, and every clock gate that
 more than one buffer drives a ``sg13g2_buf_16`` placed beside it instead. The tree builder
 balances the register tree against the gated branches with four delay buffers at the register
 tree's root, which also repeat its root wire from the west pin, and with delay buffers inside
-the gated branches (49 in all in run 69).
+the gated branches (49 in all in run 69). The tree builder places them on estimated wires, so
+each routed repair round bypasses any of them whose every sink arrives later than 2.55 ns on
+the extracted routes, the insertion that the frozen design keeps for the kit update. In run 76
+that was one buffer, above channel 0's bucket capture registers, and clk_core's insertion
+came to 2.514 ns.
 
 Scan and clock gating
 ---------------------
@@ -756,6 +765,11 @@ routed again by incremental global routing and detailed routing. The routed repa
 twice on the updated kit's Liberty and extraction, the second time on the first round's
 extracted routes, followed by fill, extraction and GDS. The frozen design's routed repair
 also runs twice, since the first round's reroute can leave a slew or hold miss of its own.
+It keeps the margin that the kit update needs. Setup is repaired at a third corner as well, the
+slow views on an extraction with Metal2 to Metal5 capacitance times 1.1, and every endpoint of a
+path through a cell that the update bans is repaired against 0.15 ns of extra setup uncertainty
+for each such cell on the path plus 5% of the path's net delay. That uncertainty exists only in
+the repair session. The ECO's own repair runs on the updated kit and needs neither.
 Each round reads the extracted load of every SRAM output and puts a ``sg13g2_buf_4`` beside each
 pin over 58 fF, so that the kit update's 10% stays inside the pin's 64 fF, and its hold repair
 keeps 0.3 ns of setup slack on every path it delays, as the global-route stage does. On the ECO's

@@ -74,3 +74,8 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 73,run 69 (checkout dda4f1d),"probe: signoff run --release of the frozen layout",0.198,0.00,,0.079,0,0,1549245,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc: 30 passed (record included); the kit's extra rules are left out of a release over 10,000 cells, and run 70 ran them"
 74,run 69 (commit aadf786),"signoff run --release of the frozen layout, release 1.0",0.198,0.00,,0.079,0,0,1549245,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults"
 75,run 71 (commit aadf786),"signoff run --release of the ECO, release 1.0",0.126,0.00,,0.080,0,0,1554369,20_clean_signoff.rst,"SIGNOFF PASS sldc_enc_eco: 31 passed; not applicable: rebuilt, levels, faults"
+76,run 69's routes (flow 63d4a59),"routed repair with the margin corner, the kit-update margin and the delay-buffer bypass, two rounds, fill, GDS, views, 8 threads, in a copy of run 69's build folder",0.358,0.00,0.790,0.046,0,0,1549984,21_kit_margin.rst,"sign-off figures (run 78), clk_fmt setup from the capacitance check's extraction; delaybuf_32_clk_core bypassed; 71 and 10 cells resized, 75 and 31 hold buffers; own checks: kit margin 0 short, +0.213 ns with 10% more capacitance, insertion 2.514 ns, 251 density bins"
+77,run 69's placement (tree stage with sg13g2_buf_4 and sg13g2_buf_8 as tree buffers),"trial: tree stage only, 6 threads",0.06,0.00,,0.05,,,1501008,21_kit_margin.rst,"flow estimate; clock cells 123,740 um2 against 144,755; density after the tree 198 bins over 70% (47 in the spine) against 217 (52); not adopted"
+78,run 76,"full sign-off in make signoff, --record",0.358,0.00,,0.046,0,0,1549984,21_kit_margin.rst,"SIGNOFF PASS sldc_enc: 29 passed; port-register skew 0.252 ns, clock pin slew 82.23 ps, worst SRAM output 50.39 fF, IR 0.635%, power 110.2 mW, DRC 0, LVS clean; own checks: scan shift, four-state, insertion, kit margin, capacitance timing and outline pass, density fails"
+79,run 76 (flow 63d4a59),"ECO in make signoff: replacement, antenna sessions, two routed repair rounds on the updated kit, fill, GDS, views",0.185,0.00,,0.081,0,0,1554230,21_kit_margin.rst,"sign-off figures (run 80); +0.200 ns and +0.185 ns before the two rounds; 17 antenna diodes; 1,211 replaced and 2 moved cells excepted; own checks: rules, kit update, banned 0, scan shift and insertion (2.632 ns) pass, 67 spine density bins fail"
+80,run 79,"full sign-off of the ECO in make signoff, --record",0.185,0.00,,0.081,0,0,1554230,21_kit_margin.rst,"SIGNOFF PASS sldc_enc_eco: 30 passed; port-register skew 0.278 ns, clock pin slew 85.32 ps, worst SRAM output 55.18 fF, IR 0.657%, power 111.6 mW, frozen placement and equivalence pass, DRC 0, LVS clean"

@@ -1257,23 +1257,6 @@ except = [
   "_214404_",
   "_215418_",
   "_215830_",
-  "_122650_",
-  "_149368_",
-  "hold39358",
-  "hold39374",
-  "place29095",
-  "place29131",
-  "place29571",
-  "place29713",
-  "place29882",
-  "place30637",
-  "place31905",
-  "place32566",
-  "place32626",
-  "place33690",
-  "place34334",
-  "place34668",
-  "place35446",
-  "place35880",
-  "wire38002"
+  "hold39392",
+  "hold39407"
 ]
