@@ -173,12 +173,23 @@ The ECO's own checks: the replacement rules, the kit update, no banned cell, sca
 all eight chains and insertion (2.632 ns against 2.7 ns) pass, and the spine density (67 bins
 over 70%, worst 89.6%) fails.
 
+Release runs
+------------
+
+After these records were committed (commit e963e64, which changes no flow input of either
+layout), both configurations were run with ``--release`` in the same build::
+
+    run 81  SIGNOFF PASS sldc_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    run 82  SIGNOFF PASS sldc_enc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (``bash .ci/run`` with an empty home and an empty build folder) passed at e963e64 in 987 s.
+
 Not done
 --------
 
 Run 76 is not a build from an empty folder: it reran the flow from the routed repair in a copy
 of run 69's build folder, whose stages before the repair have the same inputs at commit 63d4a59.
-No ``--release`` run was made on it, and release 1.0 stays commit aadf786. The local density of
+So e963e64 is not named a release, and release 1.0 stays commit aadf786. The local density of
 both layouts is still over 70%. The density of the tree stage was tried once (run 77); a
 placement that leaves room in the spine for the tree and its hold repair, or smaller tree
 buffers with the insertion kept under 2.55 ns, was not tried.

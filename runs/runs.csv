@@ -79,3 +79,5 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 78,run 76,"full sign-off in make signoff, --record",0.358,0.00,,0.046,0,0,1549984,21_kit_margin.rst,"SIGNOFF PASS sldc_enc: 29 passed; port-register skew 0.252 ns, clock pin slew 82.23 ps, worst SRAM output 50.39 fF, IR 0.635%, power 110.2 mW, DRC 0, LVS clean; own checks: scan shift, four-state, insertion, kit margin, capacitance timing and outline pass, density fails"
 79,run 76 (flow 63d4a59),"ECO in make signoff: replacement, antenna sessions, two routed repair rounds on the updated kit, fill, GDS, views",0.185,0.00,,0.081,0,0,1554230,21_kit_margin.rst,"sign-off figures (run 80); +0.200 ns and +0.185 ns before the two rounds; 17 antenna diodes; 1,211 replaced and 2 moved cells excepted; own checks: rules, kit update, banned 0, scan shift and insertion (2.632 ns) pass, 67 spine density bins fail"
 80,run 79,"full sign-off of the ECO in make signoff, --record",0.185,0.00,,0.081,0,0,1554230,21_kit_margin.rst,"SIGNOFF PASS sldc_enc_eco: 30 passed; port-register skew 0.278 ns, clock pin slew 85.32 ps, worst SRAM output 55.18 fF, IR 0.657%, power 111.6 mW, frozen placement and equivalence pass, DRC 0, LVS clean"
+81,run 76 (commit e963e64),"signoff run --release of the frozen layout",0.358,0.00,,0.046,0,0,1549984,21_kit_margin.rst,"SIGNOFF PASS sldc_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults; not named a release, since the build reran from the routed repair in a copy of run 69's folder"
+82,run 79 (commit e963e64),"signoff run --release of the ECO",0.185,0.00,,0.081,0,0,1554230,21_kit_margin.rst,"SIGNOFF PASS sldc_enc_eco: 31 passed; not applicable: rebuilt, levels, faults; not named a release, as run 81"

@@ -29,8 +29,9 @@ command passes both layouts, and the plan's density target is missed.
 Release 1.0 is commit aadf786: on the build of run 69, made by `make signoff` from an empty
 build folder, `signoff run --release` ended SIGNOFF PASS for `sldc_enc` (run 74) and for
 `sldc_enc_eco` (run 75). That build missed the kit-update margin, setup with 10% more
-capacitance and the planned 2.55 ns of insertion, which commit 63d4a59 meets. No `--release`
-run and no build from an empty folder has been made at 63d4a59 or later. The commit that earlier
+capacitance and the planned 2.55 ns of insertion, which commit 63d4a59 meets. At commit
+e963e64, on the build of run 76, `signoff run --release` ended SIGNOFF PASS for both (runs 81
+and 82), but that build was not made from an empty folder, so e963e64 is not named a release. The commit that earlier
 versions of this file named release 1.0 (eea09f8, runs 34 to 41) ended SIGNOFF OPEN and was
 never run with `--release`; aadf786 replaces it. The RTL was frozen at commit 6a72816 and
 changed after that only where an rtl check gave the reason (`doc/design_review.rst`). The
@@ -114,7 +115,7 @@ bash .ci/run
 This runs `make test`: the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
 and scan target check. From a clean clone with an empty build folder and an empty home folder
-it passed in 719 seconds (12 minutes) at commit 63071ad. `make signoff` builds
+it passed in 987 seconds (16 minutes) at commit e963e64. `make signoff` builds
 every stage of the frozen design to GDS and views, then runs two branches side by side: the
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
