@@ -96,8 +96,8 @@ their ``+test`` argument.
      - One position per cycle is exactly the target. If flags took slots, 4,096-byte records
        would give 999.8 bytes per 1,000 cycles.
      - serious
-     - Reset marks, record ends and configuration writes ride on data positions, only a file
-       mark takes a slot.
+     - Reset marks, record ends, configuration writes and file marks ride on data positions.
+       Only an event with no data position of its own costs a lone channel 2 or 3 cycles.
      - ``+test=single``
    * - B2
      - Replacing two MUX4 levels and one XOR level on the compare stage costs 0.47 ns against

@@ -234,7 +234,8 @@ every register as it was.
      - Write-only, value must be 1. Sends a Flush symbol and Pad at its position.
 
 A write takes effect at its position in the channel's stream, which is after the data beat
-before it and before the data beat after it, so it never changes the coding of earlier bytes.
+before it and before the data beat after it, so it never changes the coding of earlier bytes,
+except beats still in the host buffer at a formatter reset (see Where requests meet).
 Registers are reset only by ``rst_core_n``. A formatter reset keeps every accepted write,
 including writes still on their way through the channel. Registers cannot be read back.
 
@@ -353,9 +354,11 @@ Where requests meet
      - TVALID falls with the reset and the word is lost. The formatter is itself in reset.
    * - Formatter reset and beats already accepted
      - Beats that left the input buffer before the restart belong to the old stream. Beats
-       still in the buffer stay there and enter the channel after the restart. If a channel's
-       record was open at the buffer exit, its further data beats are discarded up to and
-       including the next well-formed data beat with TLAST. Configuration beats met during the
+       still in the buffer stay there and enter the channel after the restart. A CTRL write
+       still in the buffer sets the CTRL of the new stream from its Reset on, so it also codes
+       buffered data beats ahead of it. If a channel's record was open at the buffer exit, its
+       further data beats are discarded up to and including the next well-formed data beat
+       with TLAST. Configuration beats met during the
        discard are kept (CTRL takes effect before the restart's Reset symbol, so SCHEME2_ONLY
        gives Reset 2). A FLUSH met during the discard is dropped, and a file mark met during it
        is malformed.
@@ -366,9 +369,12 @@ Where requests meet
 Verification notes
 ------------------
 
-The testbench compares every output word with ``model/sldc_model.py`` bit for bit and decodes
-the words with ``model/sldc_decode.py``. The model has no notion of time. Around a formatter
-reset, the boundary between the old and the new stream lies at the input buffer exit and is
-up to two beats behind the last beat accepted before TREADY fell, so the testbench finds it by
-trying those beats in turn with the model's ``Block.restart``. Words sent before a reset are
-checked only as far as the formatter received them.
+The testbench compares every output word bit for bit with the words that
+``tests/gen_cases.py`` writes from ``model/sldc_model.py``, and decodes the words with its own
+decoder against the events taken from the beats. The model has no notion of time. Around a
+formatter reset, the boundary between the old and the new stream lies at the input buffer exit
+and is up to two beats behind the last beat accepted before TREADY fell. The testbench
+therefore resets the formatter domain only where those beats continue open records, which are
+discarded on either side of the boundary, and starts the next case from the CTRL value last
+accepted at the port. Words sent before a reset are checked only as far as the formatter
+received them.

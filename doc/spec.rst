@@ -15,7 +15,7 @@ two-port 256x32 SRAM macros.
 The ports, beat formats, configuration registers and the outcome of every collision at the
 ports are given in :doc:`interface`. The bit-exact reference is ``model/sldc_model.py``. The
 testbench compares each channel's output with it word for word and also decodes the output
-with ``model/sldc_decode.py`` and compares the records with the input.
+with its own decoder and compares the records with the input.
 
 .. list-table:: Units
    :header-rows: 1
@@ -189,9 +189,9 @@ rule was fixed, so the rule is the block's own: a decoder must skip ZERO bits to
 The word that ends with an End of Record or File Mark Pad carries TLAST, so one AXI4-Stream
 packet holds one record or one file mark. A Flush Pad ends a word without TLAST. The first
 symbol after every start is a Reset symbol, which is sent just before the channel's first
-symbol of any kind. A single 1-byte record after a reset is therefore
-``1111111110101 001000001 1111111110100`` and 29 Pad bits, which is the two words
-``FE07A9FF`` and ``00000080`` (TLAST).
+symbol of any kind. A reset mark before that symbol sends no second Reset. A single 1-byte
+record after a reset is therefore ``1111111110101 001000001 1111111110100`` and 29 Pad bits,
+which is the two words ``FE07A9FF`` and ``00000080`` (TLAST).
 
 Compression rules
 -----------------
@@ -324,15 +324,17 @@ Literal 2 per byte. Each channel keeps three counters, which every start and res
 After a decision that brings n to 256 or more, the channel reaches a checkpoint. If
 FALLBACK_EN is set and SCHEME2_ONLY is clear, Scheme 1 switches to Scheme 2 when
 ``s1 > s2 + 26``, and Scheme 2 switches back when ``s1 + 26 < s2``. A switch sends a Scheme 2 or
-Scheme 1 symbol right after that decision's symbol. All three counters are then cleared,
-whether the scheme changed or not. Record ends and configuration writes leave them unchanged.
+Scheme 1 symbol right after that decision's symbol. All three counters are cleared at every
+checkpoint, also while fallback is off, whether the scheme changed or not. Record ends and
+configuration writes leave them unchanged.
 
 CTRL changes take effect at their position in the stream, with these results:
 
-* A start or reset mark gives Reset 2 if SCHEME2_ONLY is set at that point, else Reset 1.
+* A start or reset mark gives Reset 2 if SCHEME2_ONLY is set when its Reset symbol is sent,
+  else Reset 1.
 * A write that sets SCHEME2_ONLY while the channel is in Scheme 1 sends a Scheme 2 symbol at
-  its position. If a Reset symbol is still pending (no symbol sent since the start), the write
-  only turns that Reset into Reset 2.
+  its position. While a Reset symbol is still pending (no symbol sent since the start), a CTRL
+  write sends nothing.
 * A write that clears SCHEME2_ONLY leaves the channel in Scheme 2 until the next checkpoint
   that switches back, or the next reset mark.
 * A write that clears FALLBACK_EN keeps the current scheme until the next reset mark.
@@ -405,11 +407,12 @@ Hazards
   stage 3 holds when no slot is free. Stages 4 to 6 are shared and never stall. A channel whose
   request is not granted holds its own stages 1 to 3, and a bucket word already captured is
   held in a skid register, never read again.
-* Slots. Reset marks, record ends and configuration writes ride as flags on a data position and
-  take no slot. A file mark takes one slot. Records follow each other with no pipeline drain.
-  An empty last beat (TKEEP all zero with TLAST) also rides on the record's last data
-  position, except when it carries a reset request or follows a configuration write. It then
-  takes one slot.
+* Slots. Reset marks on data beats, record ends, configuration writes and file marks ride as
+  flags on a data position and cost no cycle (a file mark rides on the next record's first
+  byte). Records follow each other with no pipeline drain. An event with no data position of
+  its own costs a lone channel extra cycles: 2 for an empty record or an empty last beat with
+  a reset request, and 3 for an empty last beat after a configuration write or for two
+  configuration writes with no data byte between them.
 
 Throughput
 ----------
@@ -429,8 +432,8 @@ starts after the first output word and ends before the last input beat.
      - Four channels busy on incompressible data, every formatter ready
    * - ``single_bytes_per_kcycle``
      - 1,000
-     - One channel, records of 64 bytes or more with every flag, each ending on its last
-       data beat or on an empty last beat, host on TREADY only
+     - One channel, records of 64 bytes or more whose flags ride (see Slots), host on TREADY
+       only
 
 Each position of incompressible data needs one compare, and the two arrays give at most two
 per cycle. History writes (one word per four bytes per channel) take port B, which array 1
@@ -483,10 +486,12 @@ of two flip-flops. In scan_mode the raw port drives the domain reset.
      - Clears output registers and FIFOs, holds every TVALID low and clears each output's
        record-open flag. The core domain sees the reset within 4 ``clk_core`` edges and
        restarts every channel: history, lookahead and pipeline are cleared, positions restart
-       at 0 and the epoch advances. Bucket tables and configuration are kept, the active CTRL
-       takes the newest accepted value, and beats in the host buffer are kept. The data beats
-       of a record that was open at the buffer exit are discarded up to and including its
-       TLAST. The first symbol of each channel afterwards is a Reset symbol.
+       at 0 and the epoch advances. Bucket tables and configuration are kept, and beats in the
+       host buffer are kept. The active CTRL takes the newest value accepted at the port, also
+       from a write still in the host buffer, and codes the new stream from its Reset on,
+       buffered data beats ahead of that write included. The data beats of a record that was
+       open at the buffer exit are discarded up to and including its TLAST. The first symbol
+       of each channel afterwards is a Reset symbol.
 
 While the core domain sees either reset or runs the bucket clear, ``s_axis_tready`` is low, so
 no beat is accepted by logic in reset. Every TVALID is low while the formatter domain is in
@@ -789,5 +794,6 @@ events a decoder must recover, taken from the beats alone, and
 ``python3 model/sldc_decode.py DIR/outN.txt`` prints the decoded events in the same format.
 ``python3 model/sldc_model.py selftest`` encodes built-in streams, checks four hand-written
 bit strings and the round trip, and must report a planted bit error. The model starts as after
-a core reset. It writes only complete words, and leaves the bytes of a record that is still
-open at the end of the input unencoded.
+a core reset, and ``Block.restart`` gives it a formatter reset with the beats still in the host
+buffer, whose newest CTRL write sets the CTRL of the new stream. It writes only complete
+words, and leaves the bytes of a record that is still open at the end of the input unencoded.

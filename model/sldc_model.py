@@ -205,10 +205,12 @@ class ChannelEncoder:
         self.record_open = False
         self.discarding = False
 
-    def restart(self):
+    def restart(self, ctrl=None):
         """Formatter reset seen in the core domain: history cleared, table and CTRL kept."""
         open_record = self.record_open
         self.epoch = (self.epoch + 1) & EPOCH_MASK
+        if ctrl is not None:
+            self.ctrl = ctrl
         self._start()
         self.discarding = open_record
 
@@ -410,9 +412,17 @@ class Block:
             return
         channel.event(event)
 
-    def restart(self):
-        for channel in self.channels:
-            channel.restart()
+    def restart(self, buffered=()):
+        """Formatter reset. buffered holds the beats still in the host buffer, which the caller
+        sends afterwards. CTRL takes the newest value accepted at the port, so a write among
+        them also codes the buffered data beats ahead of it."""
+        newest = [None] * CHANNELS
+        for beat in buffered:
+            event = classify(beat, False)
+            if event is not None and event[0] == "config" and event[1] == ADDRESS_CTRL:
+                newest[beat.tdest] = event[2]
+        for channel, ctrl in zip(self.channels, newest):
+            channel.restart(ctrl)
 
     def words(self, index):
         return self.channels[index].words
@@ -702,6 +712,27 @@ def selftest(plant=False):
     print(f"selftest: restart with discarded tail: {len(events)} events {status}")
     if status != "ok":
         failures.append(f"restart: got {events}, expected {wanted}")
+
+    # Restart with a data beat and a CTRL write still in the host buffer
+    block = Block()
+    for beat in record_beats(2, b"first record"):
+        block.beat(beat)
+    before = len(block.words(2))
+    opening = data_beat(2, b"SECOND R")
+    write = config_beat(2, ADDRESS_CTRL, CTRL_SCHEME2_ONLY | CTRL_FALLBACK_EN)
+    rest = [write, data_beat(2, b"ecord", last=True)]
+    block.restart(buffered=[opening, write])
+    for beat in [opening] + rest:
+        block.beat(beat)
+    reference = Block()
+    for beat in [write, opening] + rest:
+        reference.beat(beat)
+    got = block.words(2)[before:]
+    status = "ok" if got == reference.words(2) and got else "FAIL"
+    print(f"selftest: restart with a buffered CTRL write: {len(got)} words {status}")
+    if status != "ok":
+        failures.append(f"buffered CTRL: got {[format_word(word) for word in got]}, "
+                        f"expected {[format_word(word) for word in reference.words(2)]}")
 
     # A corrupted word must be caught
     if not plant:

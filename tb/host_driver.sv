@@ -49,7 +49,6 @@ module host_driver (
   longint window_bytes = 0;
   longint window_start_cycle = 0;
   longint window_end_cycle = 0;
-  int window_file_marks = 0;
 
   function automatic bit idle();
     return !tvalid && queue[0].size() == 0 && queue[1].size() == 0 &&
@@ -83,8 +82,6 @@ module host_driver (
         closing_beats[channel]++;
       if (pause_after_file_mark)
         pause = 1'b1;
-      if (measure && measure_channels[channel])
-        window_file_marks++;
       return;
     end
     bytes = keep_bytes(beat_keep(beat));
@@ -103,7 +100,6 @@ module host_driver (
       measure_pending = 1'b0;
       measure = 1'b1;
       window_bytes = 0;
-      window_file_marks = 0;
       window_start_cycle = cycle;
       window_end_cycle = cycle;
     end

@@ -659,10 +659,6 @@ module sldc_enc_tb;
       rate = window_rate();
       note($sformatf("%0d bytes in %0d cycles after the first output word", host.window_bytes,
                      host.window_end_cycle - host.window_start_cycle));
-      // A file mark takes a position slot of its own, which is not counted against the data rate
-      note($sformatf("%0d bytes per 1,000 cycles with the %0d file mark slots counted", rate, host.window_file_marks));
-      rate = (host.window_bytes * 1000) /
-             (host.window_end_cycle - host.window_start_cycle - host.window_file_marks);
       note($sformatf("channel %0d alone: %0d bytes per 1,000 cycles", channel, rate));
       if (rate < 1000)
         fail($sformatf("channel %0d throughput %0d bytes per 1,000 cycles, below 1,000", channel, rate));

@@ -49,7 +49,7 @@ cells it replaced or moved, and meets every sign-off check and insertion (2.632 
 | Target | Specification | Frozen design (runs 76, 78) | ECO (runs 79, 80) |
 |---|---|---|---|
 | Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | 2,101 |
-| Single channel, records of 64 bytes or more | at least 1,000 bytes per 1,000 cycles | 1,000 | 1,000 |
+| Single channel, records of 64 bytes or more whose flags ride | at least 1,000 bytes per 1,000 cycles | 1,000 | 1,000 |
 | Setup, func, slow corner | at least 0 | +0.358 ns | +0.185 ns |
 | Hold, func and shift, every corner | at least 0 | +0.046 ns at the fast corner | +0.081 ns at the fast corner |
 | Output hold and port budgets | met | met | met |
@@ -178,8 +178,9 @@ of the flow, the bench and the specification. The attempts on each are in `runs/
 - Mutants 15, 21 and 96 survive and cannot change any output: the hash bit that permutes
   every bucket address alike, a sum bit that the compare never reads, and a term under a
   condition that no reachable state meets.
-- An empty last beat that carries a reset request, or follows a configuration write, takes a
-  slot of its own (stated in the specification). Two configuration writes with no data byte
-  between them cost a channel about three cycles. Both are inside the throughput targets.
+- A record ending with no data position of its own (an empty record, an empty last beat with
+  a reset request or after a configuration write, two configuration writes with no data byte
+  between them) costs a lone channel 2 or 3 cycles, as the specification's Slots rule states
+  (`runs/22_slot_costs.rst`), and lies outside the single-channel throughput target.
 - The ECMA-321 text of the Pad rule could not be read; the specification states the block's
   own choice (zero bits to the next 32-bit boundary after End of Record, File Mark and Flush).
