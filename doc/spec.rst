@@ -671,10 +671,9 @@ west end, beside the host demultiplexer, and their bucket managers near the midd
 the slot loop between the two meets timing with repeaters. Output FIFOs 1 and 3 sit at the east
 end of the spine rather than in their bands.
 
-Local density is not kept under 70%. After routing, 64 of the spine's 180 bins of 50 um and 187
-bins around the banned cells are over it (run 76). Placement leaves 16 bins over, and the clock
-tree stage, with its 2,852 ``sg13g2_buf_16`` tree buffers and its hold repair, adds most of the
-rest.
+Local density is not kept under 70%. After routing, 65 of the spine's 180 bins of 50 um and 189
+bins around the banned cells are over it (run 83). Placement leaves 16 bins over, and the clock
+tree stage, whose tree buffers are all ``sg13g2_buf_16``, adds most of the rest.
 
 Power grid and clocks
 ---------------------
@@ -721,9 +720,9 @@ balances the register tree against the gated branches with four delay buffers at
 tree's root, which also repeat its root wire from the west pin, and with delay buffers inside
 the gated branches (49 in all in run 69). The tree builder places them on estimated wires, so
 each routed repair round bypasses any of them whose every sink arrives later than 2.55 ns on
-the extracted routes, the insertion that the frozen design keeps for the kit update. In run 76
+the extracted routes, the insertion that the frozen design keeps for the kit update. In run 83
 that was one buffer, above channel 0's bucket capture registers, and clk_core's insertion
-came to 2.514 ns.
+came to 2.509 ns.
 
 Scan and clock gating
 ---------------------

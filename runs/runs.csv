@@ -81,3 +81,16 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 80,run 79,"full sign-off of the ECO in make signoff, --record",0.185,0.00,,0.081,0,0,1554230,21_kit_margin.rst,"SIGNOFF PASS sldc_enc_eco: 30 passed; port-register skew 0.278 ns, clock pin slew 85.32 ps, worst SRAM output 55.18 fF, IR 0.657%, power 111.6 mW, frozen placement and equivalence pass, DRC 0, LVS clean"
 81,run 76 (commit e963e64),"signoff run --release of the frozen layout",0.358,0.00,,0.046,0,0,1549984,21_kit_margin.rst,"SIGNOFF PASS sldc_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults; not named a release, since the build reran from the routed repair in a copy of run 69's folder"
 82,run 79 (commit e963e64),"signoff run --release of the ECO",0.185,0.00,,0.081,0,0,1554230,21_kit_margin.rst,"SIGNOFF PASS sldc_enc_eco: 31 passed; not applicable: rebuilt, levels, faults; not named a release, as run 81"
+83,full RTL depth 8 (57869 logic cells; commit 40db3f4),"make signoff from an empty build folder: every stage to GDS and views, 8 threads",0.485,0.00,0.924,0.045,0,0,1550167,24_empty_build.rst,"sign-off figures (run 84), clk_fmt setup from the capacitance check's extraction; delaybuf_32_clk_core bypassed; 16 and 217 density bins over after placement and tree, as run 69; own checks: kit margin 0 short, +0.194 ns with 10% more capacitance, insertion 2.509 ns, 254 density bins"
+84,run 83,"full sign-off in make signoff, --record",0.485,0.00,,0.045,0,0,1550167,24_empty_build.rst,"SIGNOFF PASS sldc_enc: 29 passed; port-register skew 0.261 ns, clock pin slew 84.33 ps, worst SRAM output 50.38 fF, IR 0.638%, power 110.2 mW, DRC 0, LVS clean; own checks: scan shift, four-state, insertion, kit margin, capacitance timing and outline pass, density fails"
+85,run 83 (commit 40db3f4),"ECO in make signoff: replacement, antenna sessions, two routed repair rounds on the updated kit, fill, GDS, views",0.175,0.00,,0.080,0,0,1554257,24_empty_build.rst,"sign-off figures (run 86); 1,211 replaced (272 XOR2, 939 XNOR2); 9 antenna diodes; own checks: rules, kit update, banned 0, scan shift and insertion (2.632 ns) pass, 67 spine density bins fail"
+86,run 85,"full sign-off of the ECO in make signoff, --record",0.175,0.00,,0.080,0,0,1554257,24_empty_build.rst,"SIGNOFF PASS sldc_enc_eco: 30 passed; port-register skew 0.281 ns, clock pin slew 87.68 ps, worst SRAM output 56.68 fF, IR 0.662%, power 111.6 mW, frozen placement and equivalence pass, DRC 0, LVS clean"
+87,run 83's placement (tree stage: leaf clusters on sg13g2_buf_8 and no dummy loads),"trial: tree stage only, 4 threads",0.04,0.00,,0.05,,,1494221,23_density_trials.rst,"flow estimate; clock cells 120,135 um2 against 147,567; density after the tree 191 bins over 70% (46 in the spine); insertion estimate 2.055 ns against 2.056; not adopted"
+88,run 83's placement (as run 87 and every buffer that drives only sinks sized to sg13g2_buf_8),"trial: tree stage only, 4 threads",0.04,0.00,,0.05,,,1457519,23_density_trials.rst,"flow estimate; clock cells 83,208 um2; 148 bins over 70% (39 in the spine); insertion estimate 2.055 ns; same figures at 3 threads; not adopted"
+89,run 83's placement (as run 87 and every buffer that drives only sinks sized to sg13g2_buf_4),"trial: tree stage only, 4 threads",0.07,0.00,,0.04,,,1436097,23_density_trials.rst,"flow estimate; clock cells 62,007 um2; 110 bins over 70% (27 in the spine); insertion estimate 2.155 ns; not adopted"
+90,run 83's floorplan (global placement unpadded at target density 0.60; tree as run 87),"trial: placement and tree stage, 4 threads",0.04,0.00,,0.03,,,1497367,23_density_trials.rst,"flow estimate; 10 bins over after placement, 135 after the tree (28 in the spine); 64 tree delay buffers against 49; insertion estimate 2.291 ns; not routed; not adopted"
+91,run 92's placement (tree as run 88),"trial: tree stage only, 3 threads",0.08,0.00,,0.05,,,1458070,23_density_trials.rst,"flow estimate; clock cells 83,036 um2; 81 bins over 70% (13 in the spine); 60 tree delay buffers; insertion estimate 2.196 ns; not routed; not adopted"
+92,run 83's floorplan (unpadded placement with overflow target 0.05; tree as run 89 and buffers that drive only sg13g2_buf_4 leaves sized to sg13g2_buf_8),"trial: placement and tree stage, 4 threads",0.04,0.00,,0.04,,,1427914,23_density_trials.rst,"flow estimate; 8 bins over after placement; clock cells 53,648 um2; 43 bins over 70% (6 in the spine), the fewest; insertion estimate 2.204 ns; not routed; not adopted"
+93,run 92's placement (tree as run 89 and 164 buffers of small gated branches removed),"trial: tree stage only, 4 threads",0.04,0.00,,0.04,,,1436273,23_density_trials.rst,"flow estimate; clock cells 61,762 um2; 47 bins over 70% (6 in the spine); insertion estimate 2.230 ns, latest sink on the register tree; not routed; not adopted"
+94,run 83 (commit 40db3f4 with this build's records),"signoff run --release of the frozen layout",0.485,0.00,,0.045,0,0,1550167,24_empty_build.rst,"SIGNOFF PASS sldc_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults"
+95,run 85 (commit 40db3f4 with this build's records),"signoff run --release of the ECO",0.175,0.00,,0.080,0,0,1554257,24_empty_build.rst,"SIGNOFF PASS sldc_enc_eco: 31 passed; not applicable: rebuilt, levels, faults; an earlier attempt before the ECO's --record run failed only its record check (excepted_endpoints 4188 against 4184)"

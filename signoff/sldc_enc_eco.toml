@@ -1257,6 +1257,6 @@ except = [
   "_214404_",
   "_215418_",
   "_215830_",
-  "hold39392",
-  "hold39407"
+  "hold39394",
+  "hold39412"
 ]

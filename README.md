@@ -11,31 +11,27 @@ to Metal5 capacitance by 10%.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture shows the frozen routed layout of run 76 (`scripts/layout_image.py`, as `make
+The picture shows the frozen routed layout of run 83 (`scripts/layout_image.py`, as `make
 image-final` runs it): four macro rows (bucket tables at the north and south edges, history
 banks around the central spine), the channel bands between them, the signal routes and the
 Metal5 and TopMetal1 grid.
 
 ## Status
 
-The figures below come from commit 63d4a59. Its routed repair keeps the margin that the plan
-sets for the kit update, and it was run (run 76) from the detailed routes of run 69, in a copy
-of that build folder, since no input of an earlier stage changed. `make signoff` in that
-folder then gave SIGNOFF PASS with 29 checks for the frozen design (run 78) and 30 checks for
-its ECO (runs 79, 80). The project's own checks of both layouts pass except local density,
-which stands in `signoff/pending`, so the design is not signed off as a whole: the sign-off
-command passes both layouts, and the plan's density target is missed.
+The figures below come from commit 40db3f4, built by `make signoff` from an empty build
+folder (runs 83 to 86). It gave SIGNOFF PASS with 29 checks for the frozen design (run 84) and
+30 checks for its ECO (run 86). The project's own checks of both layouts pass except local
+density, which stands in `signoff/pending`, so the design is not signed off as a whole: the
+sign-off command passes both layouts, and the plan's density target is missed after the
+attempts recorded in `runs/21_kit_margin.rst` and `runs/23_density_trials.rst`.
 
-Release 1.0 is commit aadf786: on the build of run 69, made by `make signoff` from an empty
-build folder, `signoff run --release` ended SIGNOFF PASS for `sldc_enc` (run 74) and for
-`sldc_enc_eco` (run 75). That build missed the kit-update margin, setup with 10% more
-capacitance and the planned 2.55 ns of insertion, which commit 63d4a59 meets. At commit
-e963e64, on the build of run 76, `signoff run --release` ended SIGNOFF PASS for both (runs 81
-and 82), but that build was not made from an empty folder, so e963e64 is not named a release. The commit that earlier
-versions of this file named release 1.0 (eea09f8, runs 34 to 41) ended SIGNOFF OPEN and was
-never run with `--release`; aadf786 replaces it. The RTL was frozen at commit 6a72816 and
-changed after that only where an rtl check gave the reason (`doc/design_review.rst`). The
-outline is fixed at a die of 2,275.68 x 1,523.34 um (3.467 mm2).
+In the same build, `signoff run --release` ended SIGNOFF PASS for `sldc_enc` (run 94) and
+`sldc_enc_eco` (run 95), with the sign-off figures and frozen-placement exceptions that the
+commit recording these runs holds. Release 1.0 is commit aadf786 (runs 69 to 75), whose build
+missed the kit-update margin, setup with 10% more capacitance and the planned 2.55 ns of
+insertion. The RTL was frozen at commit 6a72816 and changed after that only where an rtl check
+gave the reason (`doc/design_review.rst`). The outline is fixed at a die of 2,275.68 x
+1,523.34 um (3.467 mm2).
 
 The frozen design meets every sign-off check: setup and hold at every corner and mode, port
 budgets and port-register skew, slew, capacitance and fanout, clock pin slew, the rtl check,
@@ -46,25 +42,25 @@ proved equal to the frozen netlist, keeps the frozen pins, outline and placement
 cells it replaced or moved, and meets every sign-off check and insertion (2.632 ns against
 2.7 ns); it misses the spine density, which follows the frozen layout.
 
-| Target | Specification | Frozen design (runs 76, 78) | ECO (runs 79, 80) |
+| Target | Specification | Frozen design (runs 83, 84) | ECO (runs 85, 86) |
 |---|---|---|---|
 | Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | 2,101 |
 | Single channel, records of 64 bytes or more whose flags ride | at least 1,000 bytes per 1,000 cycles | 1,000 | 1,000 |
-| Setup, func, slow corner | at least 0 | +0.358 ns | +0.185 ns |
-| Hold, func and shift, every corner | at least 0 | +0.046 ns at the fast corner | +0.081 ns at the fast corner |
+| Setup, func, slow corner | at least 0 | +0.485 ns | +0.175 ns |
+| Hold, func and shift, every corner | at least 0 | +0.045 ns at the fast corner | +0.080 ns at the fast corner |
 | Output hold and port budgets | met | met | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (worst SRAM output 50.39 fF of 64 fF) | met (worst SRAM output 55.18 fF) |
-| Clock pin slew, typical corner | at most 150 ps | 82.23 ps | 85.32 ps |
-| Port-register skew | within 0.5 ns of the mean | 0.252 ns, slow corner | 0.278 ns, slow corner |
-| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.514 ns, clk_fmt 0.851 ns | clk_core 2.632 ns, clk_fmt 0.869 ns |
-| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.635% (7.61 mV) | 0.657% (7.88 mV) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (worst SRAM output 50.38 fF of 64 fF) | met (worst SRAM output 56.68 fF) |
+| Clock pin slew, typical corner | at most 150 ps | 84.33 ps | 87.68 ps |
+| Port-register skew | within 0.5 ns of the mean | 0.261 ns, slow corner | 0.281 ns, slow corner |
+| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.509 ns, clk_fmt 0.853 ns | clk_core 2.632 ns, clk_fmt 0.871 ns |
+| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.638% (7.66 mV) | 0.662% (7.94 mV) |
 | Power, workload at 133 MHz, typical corner | | 110.2 mW | 111.6 mW |
 | rtl check against the RTL | pass | met | met |
-| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 76's netlist |
+| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 83's netlist |
 | Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,211 | 0 |
-| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | met, 0 of 36,672 paths short | not applicable |
-| Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | +0.213 ns (hold +0.040 ns) | the ECO's own setup above |
-| Local density, spine and around banned cells | under 70% | 251 bins of 50 um over (missed) | 67 spine bins over (missed) |
+| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | met, 0 of 36,687 paths short | not applicable |
+| Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | +0.194 ns (hold +0.034 ns) | the ECO's own setup above |
+| Local density, spine and around banned cells | under 70% | 254 bins of 50 um over (missed) | 67 spine bins over (missed) |
 | Cell count, depth 8 | about 31,000 (plan) | 57,869 logic cells at synthesis (11,911 flops) | |
 | Utilization | 52% at start | 51.81% at start, 68.06% routed | 68.18% routed |
 | Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
@@ -74,7 +70,9 @@ cells it replaced or moved, and meets every sign-off check and insertion (2.632 
 | Four-state simulation, no unknown control output after reset | none | passes on the RTL and the synthesized netlist | not run |
 
 The timing figures are sign-off's; insertion, kit margin, raised capacitance and density are the
-project's own checks. Runs 76 to 80 are described in `runs/21_kit_margin.rst`, runs 66 to 75
+project's own checks. Runs 83 to 86 and 94 to 95 are described in `runs/24_empty_build.rst`,
+the density trials 87 to 93 in `runs/23_density_trials.rst`, runs 76 to 82 in
+`runs/21_kit_margin.rst`, runs 66 to 75
 in `runs/20_clean_signoff.rst`, runs 57 to 65
 in `runs/19_clock_branches.rst`, runs 52 to 56
 in `runs/18_clock_regroup.rst`, runs 47 to 51 and the trials before them (42 to 46) in
@@ -115,13 +113,14 @@ bash .ci/run
 This runs `make test`: the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
 and scan target check. From a clean clone with an empty build folder and an empty home folder
-it passed in 987 seconds (16 minutes) at commit e963e64. `make signoff` builds
+it passed in 873 seconds (15 minutes) at commit 40db3f4. `make signoff` builds
 every stage of the frozen design to GDS and views, then runs two branches side by side: the
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
 checks. From an empty build folder it reached the frozen GDS and views in 99 minutes on 8
 threads (run 69, with two routed repair rounds), the ECO with its views 74 minutes later
-(run 71), and the whole target ended after 233 minutes; each sign-off run takes about an hour,
+(run 71), and the whole target ended after 233 minutes (about 285 in run 83, beside other
+runs); each sign-off run takes about an hour,
 most of it DRC, and a `--release` run, which leaves out the kit's extra DRC rules, about
 20 minutes. The stages save
 a database each and rerun only when the content of their inputs changes. Commit the updated
@@ -144,12 +143,13 @@ a database each and rerun only when the content of their inputs changes. Commit 
 The first item stands in `signoff/pending` with its figures, and the others are known limits
 of the flow, the bench and the specification. The attempts on each are in `runs/`.
 
-- Local density: 251 bins of 50 um are over 70% on the frozen layout, 64 of them in the spine,
-  and 67 spine bins on the ECO (runs 76 and 79). Placement leaves 16 bins over; the clock tree
-  stage adds most of the rest, with 2,852 `sg13g2_buf_16` tree buffers and its hold repair
-  (153,805 um2 of cells). Tree buffers of `sg13g2_buf_8` at the leaves left 198 bins over after
-  the tree stage (run 77) and were not adopted, since they lengthen the insertion delay. A
-  placement that leaves room in the spine for the tree has not been tried.
+- Local density: 254 bins of 50 um are over 70% on the frozen layout, 65 of them in the spine,
+  and 67 spine bins on the ECO (runs 83 and 85). Placement leaves 16 bins over, and the clock tree stage
+  adds the rest: every tree buffer is a `sg13g2_buf_16`, also above a few flops, and flops fill
+  about half of the densest bins. Smaller tree buffers and an unpadded global placement were
+  tried at the tree stage (runs 77 and 87 to 93): the best left 43 bins over but delayed the
+  clock by about 0.15 ns, which the insertion budget does not allow, and `sg13g2_buf_8` at the
+  leaves alone (run 88) left 148 with no later clock. None was routed or adopted.
 - Clock trees across the SRAM rows: the tree builder's H-tree puts branch buffers against the
   rows, and a tree net with pins on both sides of a row is routed round the row's end. Moving
   such buffers to the side where their pins are (run 47), each load that still lies across a
@@ -159,16 +159,17 @@ of the flow, the bench and the specification. The attempts on each are in `runs/
   0.513 ns to 0.266 ns. The global router still takes the root wire to the gated tree round
   band N (1,976 um for 1,167 um), with or without the tree's non-default rule and with Metal3
   open to clocks (runs 67 and 68). The routed repair bypasses the tree builder's delay buffers
-  above sinks later than 2.55 ns (run 76: one, above channel 0's bucket capture registers),
-  which brought clk_core's insertion to 2.514 ns on the frozen layout and 2.632 ns on the ECO.
+  above sinks later than 2.55 ns (runs 76 and 83: one, above channel 0's bucket capture
+  registers), which brought clk_core's insertion to 2.509 ns on the frozen layout and 2.632 ns
+  on the ECO (runs 83 and 85).
   The plan's trunk along the spine, with taps into each band through the crossings, is not
   built.
 - The frozen layout's hold slack at the fast corner fell from +0.079 ns to +0.046 ns with the
-  margin repair (run 78); the routed repair's hold margin of 0.08 ns lost 34 ps to its own
-  second round of routes.
+  margin repair (run 78) and is +0.045 ns in run 84; the routed repair's hold margin of 0.08 ns
+  is lost in part to its own second round of routes.
 - The routed repair's hold repair keeps 0.3 ns of setup (run 64), since the ECO of run 58 put a
   delay cell on a host input ahead of a setup-critical load. SRAM outputs over 58 fF get a
-  buffer at the pin; runs 69 and 76 buffered one (`bucket_ram0` `A_DOUT[9]`).
+  buffer at the pin; runs 69, 76 and 83 buffered one (`bucket_ram0` `A_DOUT[9]`).
 - `repair_antennas` stops with signal 11 in `setDiodeLoc` on the ECO's routes, in the
   replacement stage too; the ECO places its own diodes instead (`flow/route_antennas.tcl`). The
   frozen stages still use `repair_antennas`.
