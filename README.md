@@ -25,9 +25,11 @@ density, which stands in `signoff/pending`, so the design is not signed off as a
 sign-off command passes both layouts, and the plan's density target is missed after the
 attempts recorded in `runs/21_kit_margin.rst` and `runs/23_density_trials.rst`.
 
-In the same build, `signoff run --release` ended SIGNOFF PASS for `sldc_enc` (run 94) and
-`sldc_enc_eco` (run 95), with the sign-off figures and frozen-placement exceptions that the
-commit recording these runs holds. Release 1.0 is commit aadf786 (runs 69 to 75), whose build
+Release 1.1 is commit 7081f09. In the build of run 83, `signoff run --release` ended SIGNOFF
+PASS for `sldc_enc` (run 94) and `sldc_enc_eco` (run 95), with the sign-off figures and
+frozen-placement exceptions that 7081f09 holds; 7081f09 changes no flow input of 40db3f4. The
+release does not make the design signed off as a whole, since local density is missed.
+Release 1.0 is commit aadf786 (runs 69 to 75), whose build
 missed the kit-update margin, setup with 10% more capacitance and the planned 2.55 ns of
 insertion. The RTL was frozen at commit 6a72816 and changed after that only where an rtl check
 gave the reason (`doc/design_review.rst`). The outline is fixed at a die of 2,275.68 x
