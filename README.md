@@ -29,9 +29,8 @@ Release 1.1 is commit 7081f09. In the build of run 83, `signoff run --release` e
 PASS for `sldc_enc` (run 94) and `sldc_enc_eco` (run 95), with the sign-off figures and
 frozen-placement exceptions that 7081f09 holds; 7081f09 changes no flow input of 40db3f4. The
 release does not make the design signed off as a whole, since local density is missed.
-Release 1.0 is commit aadf786 (runs 69 to 75), whose build
-missed the kit-update margin, setup with 10% more capacitance and the planned 2.55 ns of
-insertion. The RTL was frozen at commit 6a72816 and changed after that only where an rtl check
+Release 1.0 is commit aadf786 (runs 69 to 75), whose build missed the kit-update margin, setup
+with 10% more capacitance and the planned 2.55 ns of insertion. The RTL was frozen at commit 6a72816 and changed after that only where an rtl check
 gave the reason (`doc/design_review.rst`). The outline is fixed at a die of 2,275.68 x
 1,523.34 um (3.467 mm2).
 
@@ -74,8 +73,7 @@ cells it replaced or moved, and meets every sign-off check and insertion (2.632 
 The timing figures are sign-off's; insertion, kit margin, raised capacitance and density are the
 project's own checks. Runs 83 to 86 and 94 to 95 are described in `runs/24_empty_build.rst`,
 the density trials 87 to 93 in `runs/23_density_trials.rst`, runs 76 to 82 in
-`runs/21_kit_margin.rst`, runs 66 to 75
-in `runs/20_clean_signoff.rst`, runs 57 to 65
+`runs/21_kit_margin.rst`, runs 66 to 75 in `runs/20_clean_signoff.rst`, runs 57 to 65
 in `runs/19_clock_branches.rst`, runs 52 to 56
 in `runs/18_clock_regroup.rst`, runs 47 to 51 and the trials before them (42 to 46) in
 `runs/17_routed_repair.rst`, runs 34 to 41 in `runs/16_release.rst`, the closure work before
@@ -115,7 +113,7 @@ bash .ci/run
 This runs `make test`: the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
 and scan target check. From a clean clone with an empty build folder and an empty home folder
-it passed in 873 seconds (15 minutes) at commit 40db3f4. `make signoff` builds
+it passed in 780 seconds (13 minutes) at commit d00de1e. `make signoff` builds
 every stage of the frozen design to GDS and views, then runs two branches side by side: the
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
