@@ -157,7 +157,7 @@ $(F)/4_1_cts.odb: $(F)/cts.stamp
 
 # Global routing and antenna repair
 $(F)/grt.stamp: $(F)/4_1_cts.odb FORCE
-	$(call stamp,global routing,$< flow/global_route.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE),ROUTE_ADJUSTMENTS ROUTE_DIODE ROUTE_ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_REPAIR_TNS PLACE_MAX_REBUFFER_CHAIN)
+	$(call stamp,global routing,$< flow/global_route.tcl flow/macro_diodes.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE),ROUTE_ADJUSTMENTS ROUTE_DIODE ROUTE_MACRO_DIODE_REACH FLOOR_HALO_Y ROUTE_ANTENNA_MARGIN ROUTE_SETUP_MARGIN ROUTE_HOLD_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_REPAIR_TNS PLACE_MAX_REBUFFER_CHAIN)
 
 $(F)/5_1_grt.odb: $(F)/grt.stamp
 	rm -f $@
@@ -184,7 +184,7 @@ SPLIT_ANTENNA_ROUNDS := $(ROUTE_ANTENNA_ROUNDS)
 endif
 
 $(F)/repair.stamp: $(F)/$(REPAIR_INPUT).odb FORCE
-	$(call stamp,routed repair,$< flow/route_repair.tcl scripts/scale_rcx_rules.py $(SPLIT_ANTENNA_SCRIPT) flow/clock_split.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+	$(call stamp,routed repair,$< flow/route_repair.tcl flow/macro_diodes.tcl scripts/scale_rcx_rules.py $(SPLIT_ANTENNA_SCRIPT) flow/clock_split.tcl flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
 
 $(F)/$(REPAIR_OUTPUT).odb: $(F)/repair.stamp
 	rm -f $@
@@ -198,7 +198,7 @@ $(F)/$(REPAIR_OUTPUT).odb: $(F)/repair.stamp
 # 3,283 um, so both layouts are extracted and repaired once more before the fill.
 SECOND_REPAIR_OUTPUT ?= 5_4_repair
 $(F)/repair2.stamp: $(F)/$(REPAIR_OUTPUT).odb FORCE
-	$(call stamp,second routed repair,$< flow/route_repair.tcl scripts/scale_rcx_rules.py $(SPLIT_ANTENNA_SCRIPT) flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+	$(call stamp,second routed repair,$< flow/route_repair.tcl flow/macro_diodes.tcl scripts/scale_rcx_rules.py $(SPLIT_ANTENNA_SCRIPT) flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
 
 $(F)/$(SECOND_REPAIR_OUTPUT).odb: $(F)/repair2.stamp
 	rm -f $@
@@ -403,10 +403,41 @@ check-density-fault: $(TIMING_DB)
 	@grep "density_report: FAIL no database" $(F)/logs/check_density_fault.log
 	@echo "check-density-fault: the report failed at a 35% limit and without a database, as it must"
 
+# Antenna ratios of the final GDS with the SRAMs' own wire and gates, by a stricter copy of the kit's deck
+# check_antennas reads only the SRAM's abstract, so this reads the streamed layout. It takes about an
+# hour, so a passing result is kept until the GDS or the deck changes; a failing one is not kept.
+.PHONY: check-gds-antennas check-gds-antennas-fault
+ANTENNA_THREADS ?= 4
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+$(F)/gds_antennas.stamp: $(F)/6_final.gds FORCE
+	$(call stamp,GDS antenna check,$< $(F)/6_final.def scripts/gds_antennas.py $(ANTENNA_DECK),)
+
+$(F)/gds_antennas/pass.log: $(F)/gds_antennas.stamp
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/gds_antennas.py $(F)/6_final.gds $(F)/6_final.def $(F)/gds_antennas --threads $(ANTENNA_THREADS) \
+	  | tee $(F)/logs/check_gds_antennas.log
+	cp $(F)/logs/check_gds_antennas.log $@
+
+check-gds-antennas: $(F)/gds_antennas/pass.log
+	@tail -1 $<
+
+# Show the check failing on a copy of the final layout without the diodes at the SRAM pins
+check-gds-antennas-fault: $(F)/6_final.gds
+	@mkdir -p $(F)/antenna_fault
+	$(OPENROAD_PYTHON) scripts/drop_macro_diodes.py $(F)/6_final.odb $(F)/antenna_fault/6_final.def
+	FLOW_DIR=$(F)/antenna_fault klayout -zz -r flow/stream_gds.py > $(F)/antenna_fault/stream.log
+	@set -o pipefail; if python3 scripts/gds_antennas.py $(F)/antenna_fault/6_final.gds $(F)/antenna_fault/6_final.def \
+	  $(F)/antenna_fault/gds_antennas --threads $(ANTENNA_THREADS) | tee $(F)/logs/check_gds_antennas_fault.log; then \
+	  echo "check-gds-antennas-fault: the check passed the layout without SRAM diodes"; exit 1; fi
+	@grep -q "gds_antennas: FAIL .* gates over" $(F)/logs/check_gds_antennas_fault.log
+	@echo "check-gds-antennas-fault: the check failed on the layout without SRAM diodes, as it must"
+
 # Own checks of the final layout, and their failures on bad inputs
-own-checks: check-scan-shift check-four-state check-insertion check-kit-margin check-cap-timing check-outline check-density
+own-checks: check-scan-shift check-four-state check-insertion check-kit-margin check-cap-timing check-outline check-density \
+  check-gds-antennas
 own-checks-fault: check-scan-shift-fault check-four-state-fault check-insertion-fault check-kit-margin-fault \
-  check-cap-timing-fault check-outline-fault check-floorplan-fault check-density-fault
+  check-cap-timing-fault check-outline-fault check-floorplan-fault check-density-fault check-gds-antennas-fault
 
 # Run one OpenROAD script in the flow's environment, for a look at a stage
 run-tcl:
@@ -453,7 +484,7 @@ eco: $(FROZEN_DIR)/6_final.odb kit-update
 # The project's own checks of the ECO: no banned cell, the rules, the kit update, and the checks of
 # the final layout that the kit update bears on; equivalence with the frozen netlist, outline and pins are sign-off's
 # The banned-cell list is a prerequisite like the others, so that make -k still runs it when one of them fails.
-eco-checks: check-eco-rules check-kit-update check-insertion check-scan-shift check-density check-eco-banned
+eco-checks: check-eco-rules check-kit-update check-insertion check-scan-shift check-density check-eco-banned check-gds-antennas
 
 check-eco-banned:
 	$(MAKE) check-banned BANNED_NETLIST=$(ECO_DIR)/6_final.v

@@ -116,6 +116,8 @@ export ROUTE_CAP_MARGIN := 20
 export ROUTE_REPAIR_TNS := 100
 export ROUTE_DIODE := sg13g2_antennanp
 export ROUTE_ANTENNA_MARGIN := 30
+# A diode this close to an SRAM pin, or to a gate that an SRAM output drives, in um, protects it
+export ROUTE_MACRO_DIODE_REACH := 50
 export ROUTE_ANTENNA_ROUNDS := 3
 export ROUTE_END_ITERATION := 64
 export ROUTE_SEED := 7

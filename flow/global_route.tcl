@@ -5,6 +5,13 @@ open_corners 4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 free_scan_enable_for_shift
+source flow/macro_diodes.tcl
+
+# Put a diode beside every SRAM input and every gate that an SRAM output drives
+place_macro_diodes MACRO_ANTENNA_grt $::env(ROUTE_MACRO_DIODE_REACH)
+detailed_placement
+global_connect
+check_placement -verbose
 
 # Route with the layer adjustments found at placement
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
@@ -61,6 +68,13 @@ if {[llength $chained]} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_chains.rpt
 }
+
+# Give a diode again to the SRAM pins whose nets the repair split from their diodes
+global_route -start_incremental
+place_macro_diodes MACRO_ANTENNA_grt $::env(ROUTE_MACRO_DIODE_REACH)
+detailed_placement
+global_route -end_incremental
+report_macro_diodes $::env(ROUTE_MACRO_DIODE_REACH)
 
 # Protect long nets with diodes and jumpers, then route the changed nets again
 # A margin over the rule keeps the detailed route, which differs from the global one, under it.

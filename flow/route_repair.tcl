@@ -2,6 +2,7 @@
 source flow/open.tcl
 source flow/corners.tcl
 source flow/extract.tcl
+source flow/macro_diodes.tcl
 
 # Read the corners, with the margin corner when the capacitance scale asks for one
 # The margin corner times setup with the slow views on the rules with Metal2 to Metal5 capacitance
@@ -561,6 +562,9 @@ if {[llength $chained]} {
   repair_timing -setup -skip_buffering -skip_pin_swap -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS)
 }
 
+# Give a diode again to the SRAM pins whose nets the repair split from their diodes
+place_macro_diodes MACRO_ANTENNA_$::env(REPAIR_OUTPUT) $::env(ROUTE_MACRO_DIODE_REACH)
+
 # Hold every unchanged placed cell in place while the new and resized cells are legalized
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -578,6 +582,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_macro_diodes $::env(ROUTE_MACRO_DIODE_REACH)
 
 # Release the wires of every net whose pins changed or moved
 set cells_after [cell_states]
