@@ -550,6 +550,20 @@ is about 5.3 ns of the 7.5 ns period, so every DOUT bit goes straight into a fli
 pin. These figures rest on the macro's abstract and timing model and are estimates until
 extraction.
 
+The macro's abstract gives the router its pins but none of the wire and gates inside it, so
+OpenROAD's ``check_antennas`` cannot judge a net that crosses the macro edge. By the areas in
+the macro's LEF, its own Metal2 on an address input already comes to 85 times the gate area,
+42% of the rule's ratio of 200. Every macro input, and every gate
+that a macro output drives, therefore has an ``sg13g2_antennanp`` within 50 um of its pin
+(``flow/macro_diodes.tcl``). The global-route stage places these diodes before the first
+route, just outside the halo at each macro pin and beside each driven gate, and places them
+again after its repairs for any pin whose net a repair split from its diode. Each routed
+repair round, the ECO's included, does the same. ``make check-gds-antennas`` judges the
+streamed GDS, macros included, with a stricter copy of the PDK's antenna deck in which a diode
+or a driver protects a layer only where that layer or a lower one joins it to the gate. It
+lists every gate at or over the rule's cumulative ratio of 200 and fails on any over 220, the
+margin that the sign-off command's closing notes (section ihp-sg13g2) allow this reading.
+
 .. list-table:: Memory map
    :header-rows: 1
    :widths: 22 40 19 19
@@ -671,8 +685,8 @@ west end, beside the host demultiplexer, and their bucket managers near the midd
 the slot loop between the two meets timing with repeaters. Output FIFOs 1 and 3 sit at the east
 end of the spine rather than in their bands.
 
-Local density is not kept under 70%. After routing, 65 of the spine's 180 bins of 50 um and 189
-bins around the banned cells are over it (run 83). Placement leaves 16 bins over, and the clock
+Local density is not kept under 70%. After routing, 63 of the spine's 180 bins of 50 um and 204
+bins around the banned cells are over it (run 96). Placement leaves 16 bins over, and the clock
 tree stage, whose tree buffers are all ``sg13g2_buf_16``, adds most of the rest.
 
 Power grid and clocks
@@ -720,9 +734,9 @@ balances the register tree against the gated branches with four delay buffers at
 tree's root, which also repeat its root wire from the west pin, and with delay buffers inside
 the gated branches (49 in all in run 69). The tree builder places them on estimated wires, so
 each routed repair round bypasses any of them whose every sink arrives later than 2.55 ns on
-the extracted routes, the insertion that the frozen design keeps for the kit update. In run 83
+the extracted routes, the insertion that the frozen design keeps for the kit update. In run 96
 that was one buffer, above channel 0's bucket capture registers, and clk_core's insertion
-came to 2.509 ns.
+came to 2.513 ns.
 
 Scan and clock gating
 ---------------------

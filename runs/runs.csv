@@ -94,3 +94,8 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 93,run 92's placement (tree as run 89 and 164 buffers of small gated branches removed),"trial: tree stage only, 4 threads",0.04,0.00,,0.04,,,1436273,23_density_trials.rst,"flow estimate; clock cells 61,762 um2; 47 bins over 70% (6 in the spine); insertion estimate 2.230 ns, latest sink on the register tree; not routed; not adopted"
 94,run 83 (commit 40db3f4 with this build's records),"signoff run --release of the frozen layout",0.485,0.00,,0.045,0,0,1550167,24_empty_build.rst,"SIGNOFF PASS sldc_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults"
 95,run 85 (commit 40db3f4 with this build's records),"signoff run --release of the ECO",0.175,0.00,,0.080,0,0,1554257,24_empty_build.rst,"SIGNOFF PASS sldc_enc_eco: 31 passed; not applicable: rebuilt, levels, faults; an earlier attempt before the ECO's --record run failed only its record check (excepted_endpoints 4188 against 4184)"
+96,full RTL depth 8 (57869 logic cells; commit 2ddd776),"make signoff from an empty build folder: every stage to GDS and views, 8 threads",0.446,0.00,0.735,0.045,0,0,1568280,25_macro_antennas.rst,"sign-off figures (run 97), clk_fmt setup from the capacitance check's extraction; 2,960 diodes at SRAM pins (2,872 at global route, 88 in the routed repair rounds); delaybuf_32_clk_core bypassed; own checks: GDS antennas no gate at or over 200, kit margin 0 of 37,191 short, +0.188 ns with 10% more capacitance, insertion 2.513 ns, 267 density bins"
+97,run 96,"full sign-off in make signoff, --record",0.446,0.00,,0.045,0,0,1568280,25_macro_antennas.rst,"SIGNOFF PASS sldc_enc: 29 passed; port-register skew 0.239 ns, clock pin slew 87.64 ps, worst SRAM output 48.34 fF, IR 0.638%, power 110.2 mW, DRC 0, LVS clean; own checks: scan shift, four-state, insertion, kit margin, capacitance timing, outline and GDS antennas pass, density fails"
+98,run 96 (commit 2ddd776),"ECO in make signoff: replacement, antenna sessions, two routed repair rounds on the updated kit, fill, GDS, views",-0.108,-0.11,,0.081,0,0,1573083,25_macro_antennas.rst,"sign-off figures (run 99); 1,211 replaced (272 XOR2, 939 XNOR2); frozen SRAM diodes kept, 73 more in the repair rounds; own checks: rules, kit update, banned 0, scan shift, insertion 2.594 ns and GDS antennas (no gate at or over 200) pass, 65 spine density bins fail"
+99,run 98,"full sign-off of the ECO in make signoff, --record",-0.108,-0.11,,0.081,0,0,1573083,25_macro_antennas.rst,"SIGNOFF FAIL sldc_enc_eco: 29 passed, slack failed at 1 of 24,431 endpoints (g_channel[3].u_bucket_manager.req_local[5], -0.108 ns); port-register skew 0.281 ns, clock pin slew 90.89 ps, worst SRAM output 52.8 fF, IR 0.655%, power 111.7 mW, frozen placement and equivalence pass, DRC 0, LVS clean"
+100,"run 96's final layout without its 2,960 SRAM diodes","make check-gds-antennas-fault: stricter antenna deck on the GDS, 4 threads",,,,,,,,25_macro_antennas.rst,"check fails as it must: 34 gates at or over 200 (17 history bank inputs), 24 over 220, worst 407 on Metal4 at hist_bank1"

@@ -99,7 +99,7 @@ def main():
                         help="highest cumulative ratio that may stand on this stricter reading")
     args = parser.parse_args()
 
-    gds = Path(args.gds)
+    gds = Path(args.gds).resolve()
     if not gds.is_file():
         fail(f"no GDS {gds}")
     if not Path(args.def_file).is_file():
@@ -107,7 +107,8 @@ def main():
     kit_deck = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
     if not kit_deck.is_file():
         fail(f"no antenna deck {kit_deck}")
-    out = Path(args.out)
+    # KLayout takes relative report paths from the layout's folder
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
     # Write the stricter deck

@@ -1257,6 +1257,5 @@ except = [
   "_214404_",
   "_215418_",
   "_215830_",
-  "hold39394",
-  "hold39412"
+  "hold39619"
 ]

@@ -11,67 +11,76 @@ to Metal5 capacitance by 10%.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture shows the frozen routed layout of run 83 (`scripts/layout_image.py`, as `make
+The picture shows the frozen routed layout of run 96 (`scripts/layout_image.py`, as `make
 image-final` runs it): four macro rows (bucket tables at the north and south edges, history
 banks around the central spine), the channel bands between them, the signal routes and the
 Metal5 and TopMetal1 grid.
 
 ## Status
 
-The figures below come from commit 40db3f4, built by `make signoff` from an empty build
-folder (runs 83 to 86). It gave SIGNOFF PASS with 29 checks for the frozen design (run 84) and
-30 checks for its ECO (run 86). The project's own checks of both layouts pass except local
-density, which stands in `signoff/pending`, so the design is not signed off as a whole: the
-sign-off command passes both layouts, and the plan's density target is missed after the
-attempts recorded in `runs/21_kit_margin.rst` and `runs/23_density_trials.rst`.
+The figures below come from commit 2ddd776, built from an empty build folder by the stages
+and checks of `make signoff` (runs 96 to 100; `runs/25_macro_antennas.rst` says how they were
+run). It gave SIGNOFF PASS with 29 checks for the frozen design (run 97)
+and SIGNOFF FAIL for its ECO (run 99), where one setup endpoint misses by 0.108 ns and the
+other 29 checks pass. The project's own checks of both layouts pass except local density. Both
+misses stand in `signoff/pending`, so the design is not signed off: the ECO's setup miss is
+open work, and the plan's density target is missed after the attempts recorded in
+`runs/21_kit_margin.rst` and `runs/23_density_trials.rst`. Antenna ratios at the SRAM pins are
+judged by the project's own `make check-gds-antennas`, since the sign-off command's antenna
+check cannot see the wire and gates inside a macro; that item stands in `signoff/pending` as a
+limit of the command (`runs/25_macro_antennas.rst`).
 
-Release 1.1 is commit 7081f09. In the build of run 83, `signoff run --release` ended SIGNOFF
-PASS for `sldc_enc` (run 94) and `sldc_enc_eco` (run 95), with the sign-off figures and
-frozen-placement exceptions that 7081f09 holds; 7081f09 changes no flow input of 40db3f4. The
-release does not make the design signed off as a whole, since local density is missed.
-Release 1.0 is commit aadf786 (runs 69 to 75), whose build missed the kit-update margin, setup
-with 10% more capacitance and the planned 2.55 ns of insertion. The RTL was frozen at commit 6a72816 and changed after that only where an rtl check
-gave the reason (`doc/design_review.rst`). The outline is fixed at a die of 2,275.68 x
-1,523.34 um (3.467 mm2).
+Release 1.1 is commit 7081f09 (runs 83 to 95), and release 1.0 is commit aadf786. The layout
+of release 1.1 breaks the antenna rule at four SRAM address inputs once the macros' own wire
+and gates are counted (cumulative ratios of 230 to 260 against 200, measured on a clean build
+of commit 0de58bd, whose flow inputs are those of 7081f09), which sign-off does not show.
+Release 1.0 has no SRAM diodes either and was not measured. Commit 2ddd776 and later are not
+named a release, since no `signoff run --release` was run on them. The RTL was
+frozen at commit 6a72816 and changed after that only where an rtl check gave the reason
+(`doc/design_review.rst`). The outline is fixed at a die of 2,275.68 x 1,523.34 um
+(3.467 mm2).
 
 The frozen design meets every sign-off check: setup and hold at every corner and mode, port
 budgets and port-register skew, slew, capacitance and fanout, clock pin slew, the rtl check,
 equivalence, crossings, IR drop, power, DRC and LVS, with bench, coverage and mutants passing.
-Its own scan shift, four-state, outline, insertion-delay, kit-update margin and raised
-capacitance checks pass, and it misses the local density. The ECO leaves no banned cell, is
+Its own scan shift, four-state, outline, insertion-delay, kit-update margin, raised
+capacitance and GDS antenna checks pass, and it misses the local density. The ECO leaves no banned cell, is
 proved equal to the frozen netlist, keeps the frozen pins, outline and placement outside the
-cells it replaced or moved, and meets every sign-off check and insertion (2.632 ns against
-2.7 ns); it misses the spine density, which follows the frozen layout.
+cells it replaced or moved, and meets every other sign-off check, insertion (2.594 ns
+against 2.7 ns) and the GDS antenna check. It misses setup at one endpoint by 0.108 ns, and the
+spine density, which follows the frozen layout.
 
-| Target | Specification | Frozen design (runs 83, 84) | ECO (runs 85, 86) |
+| Target | Specification | Frozen design (runs 96, 97) | ECO (runs 98, 99) |
 |---|---|---|---|
 | Aggregate throughput, four channels, incompressible | at least 1,500 bytes per 1,000 cycles | 2,101 | 2,101 |
 | Single channel, records of 64 bytes or more whose flags ride | at least 1,000 bytes per 1,000 cycles | 1,000 | 1,000 |
-| Setup, func, slow corner | at least 0 | +0.485 ns | +0.175 ns |
-| Hold, func and shift, every corner | at least 0 | +0.045 ns at the fast corner | +0.080 ns at the fast corner |
+| Setup, func, slow corner | at least 0 | +0.446 ns | -0.108 ns at 1 endpoint (missed) |
+| Hold, func and shift, every corner | at least 0 | +0.045 ns at the fast corner | +0.081 ns at the fast corner |
 | Output hold and port budgets | met | met | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (worst SRAM output 50.38 fF of 64 fF) | met (worst SRAM output 56.68 fF) |
-| Clock pin slew, typical corner | at most 150 ps | 84.33 ps | 87.68 ps |
-| Port-register skew | within 0.5 ns of the mean | 0.261 ns, slow corner | 0.281 ns, slow corner |
-| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.509 ns, clk_fmt 0.853 ns | clk_core 2.632 ns, clk_fmt 0.871 ns |
-| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.638% (7.66 mV) | 0.662% (7.94 mV) |
-| Power, workload at 133 MHz, typical corner | | 110.2 mW | 111.6 mW |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (worst SRAM output 48.34 fF of 64 fF) | met (worst SRAM output 52.8 fF) |
+| Clock pin slew, typical corner | at most 150 ps | 87.64 ps | 90.89 ps |
+| Port-register skew | within 0.5 ns of the mean | 0.239 ns, slow corner | 0.281 ns, slow corner |
+| Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.513 ns, clk_fmt 0.847 ns | clk_core 2.594 ns, clk_fmt 0.869 ns |
+| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.638% (7.65 mV) | 0.655% (7.86 mV) |
+| Power, workload at 133 MHz, typical corner | | 110.2 mW | 111.7 mW |
 | rtl check against the RTL | pass | met | met |
-| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 83's netlist |
+| Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 96's netlist |
 | Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,211 | 0 |
-| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | met, 0 of 36,687 paths short | not applicable |
-| Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | +0.194 ns (hold +0.034 ns) | the ECO's own setup above |
-| Local density, spine and around banned cells | under 70% | 254 bins of 50 um over (missed) | 67 spine bins over (missed) |
+| Kit-update margin | 0.15 ns per banned cell plus 5% of the Metal2 to Metal5 wire delay | met, 0 of 37,191 paths short | not applicable |
+| Setup with Metal2 to Metal5 capacitance times 1.1 | at least 0 | +0.188 ns (hold +0.045 ns) | the ECO's own setup above |
+| Antenna ratio in the GDS, SRAM wire and gates included | below 200, cumulative metal area over gate area | no gate at or over 200 | no gate at or over 200 |
+| Local density, spine and around banned cells | under 70% | 267 bins of 50 um over (missed) | 65 spine bins over (missed) |
 | Cell count, depth 8 | about 31,000 (plan) | 57,869 logic cells at synthesis (11,911 flops) | |
-| Utilization | 52% at start | 51.81% at start, 68.06% routed | 68.18% routed |
+| Utilization | 52% at start | 51.81% at start, 68.59% routed | 68.73% routed |
 | Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | 0 markers, main and extra rules (density not checked) |
 | LVS | clean | clean | clean |
 | Scan shift through all eight chains | every flop | passes, 11,911 flops | passes |
 | Four-state simulation, no unknown control output after reset | none | passes on the RTL and the synthesized netlist | not run |
 
-The timing figures are sign-off's; insertion, kit margin, raised capacitance and density are the
-project's own checks. Runs 83 to 86 and 94 to 95 are described in `runs/24_empty_build.rst`,
+The timing figures are sign-off's; insertion, kit margin, raised capacitance, GDS antennas and
+density are the project's own checks. Runs 96 to 100 are described in
+`runs/25_macro_antennas.rst`, runs 83 to 86 and 94 to 95 in `runs/24_empty_build.rst`,
 the density trials 87 to 93 in `runs/23_density_trials.rst`, runs 76 to 82 in
 `runs/21_kit_margin.rst`, runs 66 to 75 in `runs/20_clean_signoff.rst`, runs 57 to 65
 in `runs/19_clock_branches.rst`, runs 52 to 56
@@ -119,8 +128,8 @@ frozen design's sign-off with `--record` and its own checks, and the ECO on the 
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
 checks. From an empty build folder it reached the frozen GDS and views in 99 minutes on 8
 threads (run 69, with two routed repair rounds), the ECO with its views 74 minutes later
-(run 71), and the whole target ended after 233 minutes (about 285 in run 83, beside other
-runs); each sign-off run takes about an hour,
+(run 71), and the whole target ended after 233 minutes (about 300 in run 96, with the GDS
+antenna checks and other runs beside it); each sign-off run takes about an hour,
 most of it DRC, and a `--release` run, which leaves out the kit's extra DRC rules, about
 20 minutes. The stages save
 a database each and rerun only when the content of their inputs changes. Commit the updated
@@ -134,22 +143,39 @@ a database each and rerun only when the content of their inputs changes. Commit 
 | `make views` | GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist and an SDC per mode |
 | `make kit-update`, `make check-kit-update` | The updated kit's views under `build/kit_update/`, and their check against the kit |
 | `make eco` | The ECO under `build/eco/`: banned cells replaced and their nets routed, two routed repair rounds on the updated kit, fill, reports, GDS |
-| `make ECO=1 views`, `make ECO=1 eco-checks` | The ECO's views, and its own checks: rules, kit update, no banned cell, insertion, scan shift, density |
-| `make own-checks` | Scan shift through every chain, four-state simulation, insertion delay, kit-update margin, timing with 10% more Metal2 to Metal5 capacitance, outline and pin sides, local density |
+| `make ECO=1 views`, `make ECO=1 eco-checks` | The ECO's views, and its own checks: rules, kit update, no banned cell, insertion, scan shift, density, GDS antenna ratios |
+| `make own-checks` | Scan shift through every chain, four-state simulation, insertion delay, kit-update margin, timing with 10% more Metal2 to Metal5 capacitance, outline and pin sides, local density, GDS antenna ratios |
+| `make check-gds-antennas` | Antenna ratios of the final GDS with the SRAMs' own wire and gates, by a stricter copy of the PDK's antenna deck (about 25 minutes on 4 threads; `ECO=1` for the ECO) |
 | `make own-checks-fault` | Each of those checks on a bad input, where it must fail |
 
 ## Open items
 
-The first item stands in `signoff/pending` with its figures, and the others are known limits
-of the flow, the bench and the specification. The attempts on each are in `runs/`.
+The first three items stand in `signoff/pending` with their figures, and the others are known
+limits of the flow, the bench and the specification. The attempts on each are in `runs/`.
 
-- Local density: 254 bins of 50 um are over 70% on the frozen layout, 65 of them in the spine,
-  and 67 spine bins on the ECO (runs 83 and 85). Placement leaves 16 bins over, and the clock tree stage
+- ECO setup: one endpoint, `g_channel[3].u_bucket_manager.req_local[5]`, misses by 0.108 ns
+  at the slow corner (run 99). Its path from `read_select[2]` runs through five `sg13g2_buf_1`
+  placement buffers on the select's fanout, at 0.41 to 0.52 ns each. The ECO's second routed
+  repair round read -0.013 ns there, sized one cell to +0.197 ns on its estimate, and its reroute
+  left -0.108 ns extracted. It has not been repaired yet, so the ECO is not signed off.
+- Local density: 267 bins of 50 um are over 70% on the frozen layout, 63 of them in the spine,
+  and 65 spine bins on the ECO (runs 96 and 98). Placement leaves 16 bins over, and the clock tree stage
   adds the rest: every tree buffer is a `sg13g2_buf_16`, also above a few flops, and flops fill
   about half of the densest bins. Smaller tree buffers and an unpadded global placement were
   tried at the tree stage (runs 77 and 87 to 93): the best left 43 bins over but delayed the
   clock by about 0.15 ns, which the insertion budget does not allow, and `sg13g2_buf_8` at the
   leaves alone (run 88) left 148 with no later clock. None was routed or adopted.
+- Antennas at the SRAM pins: the sign-off command's antenna check runs `check_antennas`, which
+  reads only the SRAM abstract and so holds none of the macro's own wire and gates, and the PDK's
+  antenna deck lets any diffusion on a net protect every layer. Neither can judge the nets that
+  cross an SRAM edge, so this item stays open as a limit of the command, and `make
+  check-gds-antennas` stands in: a stricter copy of the PDK's deck on the GDS, in which a diode or
+  driver protects a layer only where that layer or a lower one joins it. It passes on both
+  layouts with no gate at or over 200 (runs 96 and 98), and fails with 34 gates at or over it
+  (worst 407) on the frozen layout without its SRAM diodes (run 100). Every SRAM input and every
+  gate that an SRAM output drives has an `sg13g2_antennanp` within 50 um, except 36 to 47
+  `hist_bank0` pins whose diodes the legalizer puts up to 67 um away; each repair round gives
+  those pins one more diode.
 - Clock trees across the SRAM rows: the tree builder's H-tree puts branch buffers against the
   rows, and a tree net with pins on both sides of a row is routed round the row's end. Moving
   such buffers to the side where their pins are (run 47), each load that still lies across a
@@ -160,19 +186,21 @@ of the flow, the bench and the specification. The attempts on each are in `runs/
   band N (1,976 um for 1,167 um), with or without the tree's non-default rule and with Metal3
   open to clocks (runs 67 and 68). The routed repair bypasses the tree builder's delay buffers
   above sinks later than 2.55 ns (runs 76 and 83: one, above channel 0's bucket capture
-  registers), which brought clk_core's insertion to 2.509 ns on the frozen layout and 2.632 ns
-  on the ECO (runs 83 and 85).
+  registers), which brought clk_core's insertion to 2.513 ns on the frozen layout and
+  2.594 ns on the ECO (runs 96 and 98).
   The plan's trunk along the spine, with taps into each band through the crossings, is not
   built.
 - The frozen layout's hold slack at the fast corner fell from +0.079 ns to +0.046 ns with the
-  margin repair (run 78) and is +0.045 ns in run 84; the routed repair's hold margin of 0.08 ns
+  margin repair (run 78) and is +0.045 ns in run 97; the routed repair's hold margin of 0.08 ns
   is lost in part to its own second round of routes.
 - The routed repair's hold repair keeps 0.3 ns of setup (run 64), since the ECO of run 58 put a
   delay cell on a host input ahead of a setup-critical load. SRAM outputs over 58 fF get a
-  buffer at the pin; runs 69, 76 and 83 buffered one (`bucket_ram0` `A_DOUT[9]`).
+  buffer at the pin; runs 69, 76 and 83 buffered one (`bucket_ram0` `A_DOUT[9]`), and run 96
+  one (`bucket_ram0` `A_DOUT[1]`).
 - `repair_antennas` stops with signal 11 in `setDiodeLoc` on the ECO's routes, in the
-  replacement stage too; the ECO places its own diodes instead (`flow/route_antennas.tcl`). The
-  frozen stages still use `repair_antennas`.
+  replacement stage too; the ECO places its own diodes for the pins that `check_antennas`
+  reports (`flow/route_antennas.tcl`). The frozen stages still use `repair_antennas` for those
+  pins. The diodes at the SRAM pins come from `flow/macro_diodes.tcl` in both.
 - The flow's final report with both corners loaded in one session can differ from sign-off on
   input-port paths (-0.145 ns against +0.033 ns in run 47); `make final-report`, one corner a
   session, is the one to compare.
