@@ -113,7 +113,8 @@ Its first routed repair round ended at +0.20 ns on its own estimate, and the sec
 -0.013 ns at this endpoint on the first round's extracted routes. It sized one cell, which
 gave +0.197 ns on its estimate, and the reroute of the changed nets and the antenna round
 after it left -0.108 ns extracted. The five ``sg13g2_buf_1`` buffers on the select's fanout, 2.3 ns of the
-path, were not sized up. The miss stands in ``signoff/pending`` and is not repaired yet. A
+path, were not sized up. The miss stands in ``signoff/pending``, and ``signoff run --only slack`` then reports the
+item as open (run 101). It is not repaired yet. A
 repair on the ECO's routed database that sizes those buffers and routes their nets again, then
 the ECO's sign-off, would take about two hours, which did not fit this build.
 

@@ -99,3 +99,4 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 98,run 96 (commit 2ddd776),"ECO in make signoff: replacement, antenna sessions, two routed repair rounds on the updated kit, fill, GDS, views",-0.108,-0.11,,0.081,0,0,1573083,25_macro_antennas.rst,"sign-off figures (run 99); 1,211 replaced (272 XOR2, 939 XNOR2); frozen SRAM diodes kept, 73 more in the repair rounds; own checks: rules, kit update, banned 0, scan shift, insertion 2.594 ns and GDS antennas (no gate at or over 200) pass, 65 spine density bins fail"
 99,run 98,"full sign-off of the ECO in make signoff, --record",-0.108,-0.11,,0.081,0,0,1573083,25_macro_antennas.rst,"SIGNOFF FAIL sldc_enc_eco: 29 passed, slack failed at 1 of 24,431 endpoints (g_channel[3].u_bucket_manager.req_local[5], -0.108 ns); port-register skew 0.281 ns, clock pin slew 90.89 ps, worst SRAM output 52.8 fF, IR 0.655%, power 111.7 mW, frozen placement and equivalence pass, DRC 0, LVS clean"
 100,"run 96's final layout without its 2,960 SRAM diodes","make check-gds-antennas-fault: stricter antenna deck on the GDS, 4 threads",,,,,,,,25_macro_antennas.rst,"check fails as it must: 34 gates at or over 200 (17 history bank inputs), 24 over 220, worst 407 on Metal4 at hist_bank1"
+101,run 98,"signoff run --only slack of the ECO with its pending row",-0.108,-0.11,,0.081,,,,25_macro_antennas.rst,"SIGNOFF PARTIAL: slack OPEN, the failing item matched by the row sldc_enc_eco:slack:setup/func/slow_1p08V_125C"

@@ -122,7 +122,8 @@ bash .ci/run
 This runs `make test`: the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
 and scan target check. From a clean clone with an empty build folder and an empty home folder
-it passed in 780 seconds (13 minutes) at commit d00de1e. `make signoff` builds
+it passed in 973 seconds (16 minutes) at commit 2ddd776 and in 1,123 seconds at commit 7b01cea,
+beside other runs. `make signoff` builds
 every stage of the frozen design to GDS and views, then runs two branches side by side: the
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
