@@ -24,7 +24,8 @@ export FLOW_DIR := $(ECO_DIR)
 export REPAIR_INPUT := 7_1_eco
 export REPAIR_OUTPUT := 7_2_repair
 export SECOND_REPAIR_OUTPUT := 7_3_repair
-export FINISH_INPUT := 7_3_repair
+export CLOSING_REPAIR_OUTPUT := 7_4_repair
+export FINISH_INPUT := 7_4_repair
 # The ECO repairs on the updated kit's own extraction, so it needs no margin corner
 export REPAIR_MARGIN_CAP_SCALE := 1
 # The ECO keeps the frozen clock tree, so it takes out no delay buffer
@@ -207,8 +208,35 @@ $(F)/$(SECOND_REPAIR_OUTPUT).odb: $(F)/repair2.stamp
 	  $(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/$(SECOND_REPAIR_OUTPUT).log
 	$(if $(SPLIT_ANTENNA_SCRIPT),ANTENNA_STAGE=$(SECOND_REPAIR_OUTPUT) $(OPENROAD) $(SPLIT_ANTENNA_SCRIPT) | tee $(F)/logs/$(SECOND_REPAIR_OUTPUT)_antennas.log)
 
+# Closing rounds on the second round's routes
+# A repair round legalizes, routes and protects from antennas what it changed after it timed the
+# layout, and in run 99 that left the ECO 0.108 ns short at an endpoint whose repair had read
+# +0.197 ns. So the result is extracted and checked, and repaired again while it misses a target;
+# the first layout that meets every target, or the last one checked, goes on to the fill.
+CLOSING_REPAIR_OUTPUT ?= 5_5_repair
+$(F)/repair3.stamp: $(F)/$(SECOND_REPAIR_OUTPUT).odb FORCE
+	$(call stamp,closing repair,$< flow/route_repair.tcl flow/macro_diodes.tcl scripts/scale_rcx_rules.py $(SPLIT_ANTENNA_SCRIPT) flow/extract_stage.tcl flow/extract.tcl flow/corners.tcl flow/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(filter REPAIR_%,$(.VARIABLES)) $(filter ROUTE_%,$(.VARIABLES)) $(filter STATIC_%,$(.VARIABLES)) CTS_CLUSTER_SIZE CTS_PIN_BUFFER_INSET RCX_RULES RC_FILE RC_CORNERS RC_CUT_OHMS)
+
+$(F)/$(CLOSING_REPAIR_OUTPUT).odb: $(F)/repair3.stamp
+	rm -f $@ $(F)/$(CLOSING_REPAIR_OUTPUT)_*
+	: > $(F)/$(CLOSING_REPAIR_OUTPUT)_changed.txt
+	input=$(SECOND_REPAIR_OUTPUT); \
+	for round in $$(seq 1 $(REPAIR_CLOSING_ROUNDS)); do \
+	  output=$(CLOSING_REPAIR_OUTPUT)_$$round; \
+	  mode=$$([ $$round -lt $(REPAIR_CLOSING_ROUNDS) ] && echo repair || echo check); \
+	  echo "flow: closing round $$round of $(REPAIR_CLOSING_ROUNDS) on $$input ($$mode)"; \
+	  EXTRACT_STAGE=$$input $(OPENROAD) flow/extract_stage.tcl | tee $(F)/logs/$${input}_extract.log; \
+	  REPAIR_INPUT=$$input REPAIR_OUTPUT=$$output REPAIR_CLOSING=$$mode REPAIR_PORT_HOLDS=0 ROUTE_ANTENNA_ROUNDS=$(SPLIT_ANTENNA_ROUNDS) \
+	    $(OPENROAD) flow/route_repair.tcl | tee $(F)/logs/$$output.log; \
+	  cat $(F)/$${output}_changed.txt >> $(F)/$(CLOSING_REPAIR_OUTPUT)_changed.txt; \
+	  if [ -e $(F)/$$output.unchanged ]; then cp $(F)/$$output.odb $@; break; fi; \
+	  $(if $(SPLIT_ANTENNA_SCRIPT),ANTENNA_STAGE=$$output $(OPENROAD) $(SPLIT_ANTENNA_SCRIPT) | tee $(F)/logs/$${output}_antennas.log;) \
+	  input=$$output; \
+	done; \
+	test -e $@
+
 # Fill, final database, DEF and netlist
-FINISH_INPUT ?= $(SECOND_REPAIR_OUTPUT)
+FINISH_INPUT ?= $(CLOSING_REPAIR_OUTPUT)
 export FINISH_INPUT
 $(F)/finish.stamp: $(F)/$(FINISH_INPUT).odb FORCE
 	$(call stamp,finish,$< flow/finish.tcl flow/extract.tcl $(SLOW_LIB_FILES) $(FAST_LIB_FILES),FINISH_FILL_CELLS RCX_RULES RC_CORNERS RC_CUT_OHMS)
@@ -478,7 +506,7 @@ $(ECO_DIR)/7_1_eco.odb: $(ECO_DIR)/eco.stamp
 # Build the ECO from the frozen layout: replacement, repair on the updated kit, fill, reports and GDS
 eco: $(FROZEN_DIR)/6_final.odb kit-update
 	$(MAKE) ECO=1 final final-report gds
-	cat $(ECO_DIR)/7_2_repair_changed.txt $(ECO_DIR)/7_3_repair_changed.txt > $(ECO_DIR)/7_repair_changed.txt
+	cat $(ECO_DIR)/7_2_repair_changed.txt $(ECO_DIR)/7_3_repair_changed.txt $(ECO_DIR)/7_4_repair_changed.txt > $(ECO_DIR)/7_repair_changed.txt
 	python3 scripts/eco_except.py signoff/sldc_enc_eco.toml $(ECO_DIR)/7_1_replaced.txt $(ECO_DIR)/7_repair_changed.txt
 
 # The project's own checks of the ECO: no banned cell, the rules, the kit update, and the checks of

@@ -172,6 +172,10 @@ export REPAIR_KIT_BANNED_CELLS := sg13g2_mux4_1 sg13g2_xor2_1 sg13g2_xnor2_1
 # layout, in ns, are taken out (0 keeps them); the plan keeps 2.55 ns of insertion on the frozen
 # layout, so that the kit update's capacitance stays within the 2.7 ns limit.
 export REPAIR_CLOCK_LATE_BAR := 2.55
+# Closing rounds after the two repair rounds: each extracts the last layout and repairs it again only
+# when it misses a target, and the last of them only reads it. Each round's mode is set by the Makefile.
+export REPAIR_CLOSING_ROUNDS := 3
+export REPAIR_CLOSING := off
 
 # Finish and stream
 export FINISH_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

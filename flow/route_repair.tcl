@@ -84,12 +84,130 @@ proc read_repair_parasitics {} {
     read_spef -corner margin $::env(FLOW_DIR)/$::env(REPAIR_INPUT).margin.spef
   }
 }
+
+# Estimate every net from its placement before the SPEF is read over it
+# A net that the repair creates or reconnects has no extracted parasitics, and without an estimate it
+# is timed with no wire at all (EST-0027). In run 99 the fanout buffer that repair_design put on a
+# net of 0.23 pF was timed so, and the path that read -0.013 ns there read -0.330 ns on an estimate.
+estimate_parasitics -placement
 read_repair_parasitics
 read_sdc $::env(SDC_FILE)
 free_scan_enable_for_shift
 read_repair_parasitics
 report_corners
 report_stage "before repair"
+
+# Repair each endpoint of a path through a banned-to-be cell against the kit-update margin
+# The plan keeps 0.15 ns of setup slack per XOR2, XNOR2 or MUX4 cell on a path plus 5% of its net
+# delay, so that their replacement by the ECO still meets timing. Each such endpoint's clock pin gets
+# its clock's setup uncertainty plus the largest margin of its paths, for this session only: the
+# database carries no constraint, and later stages read the SDC alone.
+proc keep_kit_margin {cells cell_margin wire_share} {
+  set uncertainty {}
+  set source [open $::env(SDC_FILE)]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^set_clock_uncertainty -setup (\S+) \[get_clocks (\S+)\]} $line -> value clock]} {
+      dict set uncertainty $clock $value
+    }
+  }
+  close $source
+  set banned {}
+  foreach master $cells {
+    lappend banned {*}[get_cells -quiet -hierarchical * -filter "ref_name == $master"]
+  }
+  if {![llength $banned]} {
+    puts "route_repair: no cell of $cells, so no kit-update margin is set"
+    return
+  }
+  set outputs [get_pins -of_objects $banned -filter "direction == output"]
+  set margins {}
+  set ports 0
+  foreach path_end [find_timing_paths -path_delay max -through $outputs -group_path_count 10000000 \
+                      -endpoint_path_count 3 -unique_paths_to_endpoint -slack_max 2.0] {
+    set count 0
+    set wire 0.0
+    set previous_arrival 0.0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set is_port [get_property $pin is_port]
+      set direction [get_property $pin direction]
+      set driver [expr {$is_port ? $direction eq "input" : $direction eq "output"}]
+      if {$driver && !$is_port && [get_property [get_cells -of_objects $pin] ref_name] in $cells} {
+        incr count
+      }
+      if {!$driver} {
+        set wire [expr {$wire + $arrival - $previous_arrival}]
+      }
+      set previous_arrival $arrival
+    }
+    set endpoint [get_property $path_end endpoint]
+    if {[get_property $endpoint is_port]} {
+      incr ports
+      continue
+    }
+    set clock_pin [get_property $path_end endpoint_clock_pin]
+    set clock [get_name [get_property $path_end endpoint_clock]]
+    if {$clock_pin eq "" || ![dict exists $uncertainty $clock]} {
+      error "route_repair: no clock pin or setup uncertainty for [get_full_name $endpoint]"
+    }
+    set margin [expr {$cell_margin * $count + $wire_share * $wire}]
+    set name [get_full_name $clock_pin]
+    if {![dict exists $margins $name] || [lindex [dict get $margins $name] 0] < $margin} {
+      dict set margins $name [list $margin [dict get $uncertainty $clock]]
+    }
+  }
+  dict for {name figures} $margins {
+    lassign $figures margin base
+    set_clock_uncertainty -setup [expr {$base + $margin}] [get_pins $name]
+  }
+  set largest [tcl::mathfunc::max 0.0 {*}[lmap figures [dict values $margins] {lindex $figures 0}]]
+  puts "route_repair: kit-update margin on [dict size $margins] endpoints of paths through [llength $banned] cells, up to [format %.3f $largest] ns, $ports port endpoints left at the port budget"
+}
+keep_kit_margin $::env(REPAIR_KIT_BANNED_CELLS) $::env(REPAIR_KIT_CELL_MARGIN) $::env(REPAIR_KIT_WIRE_SHARE)
+report_worst_slack -max
+
+# List the targets that the extracted layout misses at each corner
+proc extracted_misses {} {
+  set misses {}
+  foreach corner $::repair_corners {
+    foreach {check min_max} {setup -max hold -min} {
+      set worst [sta::worst_slack -corner $corner $min_max]
+      if {$worst < 0} {
+        lappend misses [format "%s %s %.3f ns" $corner $check $worst]
+      }
+    }
+    foreach check {-max_slew -max_capacitance -max_fanout} {
+      sta::redirect_string_begin
+      report_check_types $check -violators -corner $corner
+      set text [sta::redirect_string_end]
+      set count [regexp -all -line {\(VIOLATED\)$} $text]
+      if {$count} {
+        lappend misses "$corner [string range $check 1 end] $count pins"
+      }
+    }
+  }
+  return $misses
+}
+
+# Pass a closing round's layout on unchanged when it meets every target, or when it is the last check
+# Every round changes cells and routes after it has timed them, so the layout that goes to the fill
+# must be one whose extracted timing was read here and left as it is.
+if {$::env(REPAIR_CLOSING) ne "off"} {
+  set misses [extracted_misses]
+  if {![llength $misses] || $::env(REPAIR_CLOSING) eq "check"} {
+    if {[llength $misses]} {
+      puts "route_repair: $::env(REPAIR_INPUT) still misses [join $misses {, }] after the last closing round"
+    } else {
+      puts "route_repair: $::env(REPAIR_INPUT) meets every target on its extracted parasitics and goes on unchanged"
+    }
+    write_db $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT).odb
+    close [open $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT)_changed.txt w]
+    close [open $::env(FLOW_DIR)/$::env(REPAIR_OUTPUT).unchanged w]
+    exit
+  }
+  puts "route_repair: $::env(REPAIR_INPUT) misses [join $misses {, }], so it is repaired again"
+}
 
 # Record the netlist and placement before repair
 set cells_before [cell_states]
@@ -467,7 +585,7 @@ foreach port [[ord::get_db_block] getBTerms] {
 puts "route_repair: $port_holds hold delay cells in series behind input ports made $::env(REPAIR_PORT_BUFFER)"
 
 # Repair slew, capacitance and fanout on the extracted parasitics
-# Nets that the repair creates have no parasitics until they are routed, so the limits get a margin.
+# Nets that the repair creates are timed on placement estimates until they are routed, so the limits get a margin.
 # Keep repair_design from the weakest buffers
 # Its repeaters are judged on no extracted wire, and on run 34's routes the sg13g2_buf_1 that it
 # chose gave 0.69 to 0.88 ns of slew at SRAM data pins once routed.
@@ -476,76 +594,6 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 unset_dont_use $::env(REPAIR_WEAK_BUFFERS)
 drive_slow_nets $::env(REPAIR_SLEW_FRACTION) $::env(REPAIR_SLEW_DRIVER)
 drive_heavy_macro_outputs $::env(REPAIR_MACRO_CAP_LIMIT) $::env(REPAIR_MACRO_DRIVER)
-
-# Repair each endpoint of a path through a banned-to-be cell against the kit-update margin
-# The plan keeps 0.15 ns of setup slack per XOR2, XNOR2 or MUX4 cell on a path plus 5% of its net
-# delay, so that their replacement by the ECO still meets timing. Each such endpoint's clock pin gets
-# its clock's setup uncertainty plus the largest margin of its paths, for this session only: the
-# database carries no constraint, and later stages read the SDC alone.
-proc keep_kit_margin {cells cell_margin wire_share} {
-  set uncertainty {}
-  set source [open $::env(SDC_FILE)]
-  foreach line [split [read $source] "\n"] {
-    if {[regexp {^set_clock_uncertainty -setup (\S+) \[get_clocks (\S+)\]} $line -> value clock]} {
-      dict set uncertainty $clock $value
-    }
-  }
-  close $source
-  set banned {}
-  foreach master $cells {
-    lappend banned {*}[get_cells -quiet -hierarchical * -filter "ref_name == $master"]
-  }
-  if {![llength $banned]} {
-    puts "route_repair: no cell of $cells, so no kit-update margin is set"
-    return
-  }
-  set outputs [get_pins -of_objects $banned -filter "direction == output"]
-  set margins {}
-  set ports 0
-  foreach path_end [find_timing_paths -path_delay max -through $outputs -group_path_count 10000000 \
-                      -endpoint_path_count 3 -unique_paths_to_endpoint -slack_max 2.0] {
-    set count 0
-    set wire 0.0
-    set previous_arrival 0.0
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      set is_port [get_property $pin is_port]
-      set direction [get_property $pin direction]
-      set driver [expr {$is_port ? $direction eq "input" : $direction eq "output"}]
-      if {$driver && !$is_port && [get_property [get_cells -of_objects $pin] ref_name] in $cells} {
-        incr count
-      }
-      if {!$driver} {
-        set wire [expr {$wire + $arrival - $previous_arrival}]
-      }
-      set previous_arrival $arrival
-    }
-    set endpoint [get_property $path_end endpoint]
-    if {[get_property $endpoint is_port]} {
-      incr ports
-      continue
-    }
-    set clock_pin [get_property $path_end endpoint_clock_pin]
-    set clock [get_name [get_property $path_end endpoint_clock]]
-    if {$clock_pin eq "" || ![dict exists $uncertainty $clock]} {
-      error "route_repair: no clock pin or setup uncertainty for [get_full_name $endpoint]"
-    }
-    set margin [expr {$cell_margin * $count + $wire_share * $wire}]
-    set name [get_full_name $clock_pin]
-    if {![dict exists $margins $name] || [lindex [dict get $margins $name] 0] < $margin} {
-      dict set margins $name [list $margin [dict get $uncertainty $clock]]
-    }
-  }
-  dict for {name figures} $margins {
-    lassign $figures margin base
-    set_clock_uncertainty -setup [expr {$base + $margin}] [get_pins $name]
-  }
-  set largest [tcl::mathfunc::max 0.0 {*}[lmap figures [dict values $margins] {lindex $figures 0}]]
-  puts "route_repair: kit-update margin on [dict size $margins] endpoints of paths through [llength $banned] cells, up to [format %.3f $largest] ns, $ports port endpoints left at the port budget"
-}
-keep_kit_margin $::env(REPAIR_KIT_BANNED_CELLS) $::env(REPAIR_KIT_CELL_MARGIN) $::env(REPAIR_KIT_WIRE_SHARE)
-report_worst_slack -max
 
 # Repair setup at the slow and margin corners and hold at the fast corner
 # Setup repair may take buffers out here: global-route repair counted the port budgets from clock
