@@ -85,11 +85,17 @@ proc read_repair_parasitics {} {
   }
 }
 
-# Estimate every net from its placement before the SPEF is read over it
+# Estimate every net from its placement and read the SPEF over the estimate
 # A net that the repair creates or reconnects has no extracted parasitics, and without an estimate it
 # is timed with no wire at all (EST-0027). In run 99 the fanout buffer that repair_design put on a
 # net of 0.23 pF was timed so, and the path that read -0.013 ns there read -0.330 ns on an estimate.
-estimate_parasitics -placement
+# Once estimated, a cell swapped or moved outside the resizer leaves nets that its next command
+# refuses (EST-0104), so every such edit is followed by this.
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+  read_repair_parasitics
+}
+
 read_repair_parasitics
 read_sdc $::env(SDC_FILE)
 free_scan_enable_for_shift
@@ -344,7 +350,7 @@ proc drive_slow_nets {fraction master} {
     }
   }
   set block [ord::get_db_block]
-  set sized 0
+  set weak {}
   set buffered 0
   set stronger [[ord::get_db] findMaster $master]
   foreach name [dict keys $nets] {
@@ -360,8 +366,7 @@ proc drive_slow_nets {fraction master} {
       }
     }
     if {$driver ne "" && [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-      $driver swapMaster $stronger
-      incr sized
+      lappend weak $driver
       continue
     }
     if {$driver ne ""} {
@@ -377,7 +382,13 @@ proc drive_slow_nets {fraction master} {
       -buffer_name slew_drive_$buffered -net_name slew_drive_$buffered
     incr buffered
   }
-  puts "route_repair: [dict size $nets] nets over [expr {$limit * $fraction}] ns of slew: $sized drivers sized up to $master, $buffered given one beside them"
+  foreach driver $weak {
+    $driver swapMaster $stronger
+  }
+  if {[llength $weak]} {
+    refresh_parasitics
+  }
+  puts "route_repair: [dict size $nets] nets over [expr {$limit * $fraction}] ns of slew: [llength $weak] drivers sized up to $master, $buffered given one beside them"
 }
 
 # Put a buffer beside each SRAM output pin whose routed load comes near the pin's limit
@@ -534,6 +545,9 @@ if {$::env(REPAIR_CLOCK_LATE_BAR) > 0} {
   bypass_late_delay_buffers clk_core $::env(REPAIR_CLOCK_LATE_BAR) $::env(CTS_CLUSTER_SIZE)
 }
 
+# Estimate the nets that the repair will change, now that the database edits above are done
+refresh_parasitics
+
 # Track the netlist changes in the global router
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -550,6 +564,7 @@ buffer_static_input $::env(STATIC_PORT) $::env(STATIC_REPEATER) $::env(STATIC_RE
 if {$::env(REPAIR_CLOCK_SPAN) > 0} {
   source flow/clock_split.tcl
   set split [split_clock_nets $::env(CTS_CLUSTER_SIZE) $::env(REPAIR_CLOCK_SPAN) span]
+  refresh_parasitics
   puts "route_repair: [llength $split] clock buffer copies for sinks spread over $::env(REPAIR_CLOCK_SPAN) um"
 }
 
@@ -583,6 +598,9 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 puts "route_repair: $port_holds hold delay cells in series behind input ports made $::env(REPAIR_PORT_BUFFER)"
+if {$port_holds} {
+  refresh_parasitics
+}
 
 # Repair slew, capacitance and fanout on the extracted parasitics
 # Nets that the repair creates are timed on placement estimates until they are routed, so the limits get a margin.
