@@ -338,15 +338,21 @@ proc drive_slow_nets {fraction master} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        dict set nets [get_full_name $net] 1
+      }
+      continue
     }
-    if {![llength $pin]} {
+
+    # Take a port's net from the database, since get_nets takes no port
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
       error "route_repair: slew report names $name, which is neither pin nor port"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} {
-      dict set nets [get_full_name $net] 1
+    if {[$bterm getNet] ne "NULL"} {
+      dict set nets [[$bterm getNet] getName] 1
     }
   }
   set block [ord::get_db_block]
