@@ -173,6 +173,42 @@ proc keep_kit_margin {cells cell_margin wire_share} {
 keep_kit_margin $::env(REPAIR_KIT_BANNED_CELLS) $::env(REPAIR_KIT_CELL_MARGIN) $::env(REPAIR_KIT_WIRE_SHARE)
 report_worst_slack -max
 
+# Split the pins over the fanout limit into those with more loads than the limit and those over it
+# only through antenna diodes
+# OpenSTA counts a diode as a load, and sign-off does not. In run 99 fanout39765 drove five cells
+# and four diodes, and each routed round's repair_design had put one more buffer in series there,
+# on the path that then missed setup.
+proc fanout_violators {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators -corner $corner
+  set text [sta::redirect_string_end]
+  set real {}
+  set diode_only {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+.*\(VIOLATED\)$} $line -> name limit fanout]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend real $name
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(ROUTE_DIODE)} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      lappend real $name
+    } else {
+      lappend diode_only $net
+    }
+  }
+  return [list $real [lsort -unique $diode_only]]
+}
+
 # List the targets that the extracted layout misses at each corner
 proc extracted_misses {} {
   set misses {}
@@ -183,7 +219,7 @@ proc extracted_misses {} {
         lappend misses [format "%s %s %.3f ns" $corner $check $worst]
       }
     }
-    foreach check {-max_slew -max_capacitance -max_fanout} {
+    foreach check {-max_slew -max_capacitance} {
       sta::redirect_string_begin
       report_check_types $check -violators -corner $corner
       set text [sta::redirect_string_end]
@@ -191,6 +227,10 @@ proc extracted_misses {} {
       if {$count} {
         lappend misses "$corner [string range $check 1 end] $count pins"
       }
+    }
+    set fanout [llength [lindex [fanout_violators $corner] 0]]
+    if {$fanout} {
+      lappend misses "$corner max_fanout $fanout pins"
     }
   }
   return $misses
@@ -613,9 +653,18 @@ if {$port_holds} {
 # Keep repair_design from the weakest buffers
 # Its repeaters are judged on no extracted wire, and on run 34's routes the sg13g2_buf_1 that it
 # chose gave 0.69 to 0.88 ns of slew at SRAM data pins once routed.
+# Hold the nets over the fanout limit only through their diodes out of it
+set diode_only [lindex [fanout_violators slow] 1]
+foreach net $diode_only {
+  $net setDoNotTouch 1
+}
+puts "route_repair: [llength $diode_only] nets over the fanout limit only through antenna diodes kept out of repair_design"
 set_dont_use $::env(REPAIR_WEAK_BUFFERS)
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 unset_dont_use $::env(REPAIR_WEAK_BUFFERS)
+foreach net $diode_only {
+  $net setDoNotTouch 0
+}
 drive_slow_nets $::env(REPAIR_SLEW_FRACTION) $::env(REPAIR_SLEW_DRIVER)
 drive_heavy_macro_outputs $::env(REPAIR_MACRO_CAP_LIMIT) $::env(REPAIR_MACRO_DRIVER)
 
