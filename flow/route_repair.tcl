@@ -210,6 +210,7 @@ proc fanout_violators {corner} {
 }
 
 # List the targets that the extracted layout misses at each corner
+# The margin corner is there for the kit update's setup slack alone, so it is read for setup only.
 proc extracted_misses {} {
   set misses {}
   foreach corner $::repair_corners {
@@ -218,6 +219,9 @@ proc extracted_misses {} {
       if {$worst < 0} {
         lappend misses [format "%s %s %.3f ns" $corner $check $worst]
       }
+    }
+    if {$corner eq "margin"} {
+      continue
     }
     foreach check {-max_slew -max_capacitance} {
       sta::redirect_string_begin
