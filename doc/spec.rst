@@ -686,7 +686,7 @@ the slot loop between the two meets timing with repeaters. Output FIFOs 1 and 3 
 end of the spine rather than in their bands.
 
 Local density is not kept under 70%. After routing, 63 of the spine's 180 bins of 50 um and 204
-bins around the banned cells are over it (run 96). Placement leaves 16 bins over, and the clock
+bins around the banned cells are over it (run 107). Placement leaves 16 bins over, and the clock
 tree stage, whose tree buffers are all ``sg13g2_buf_16``, adds most of the rest.
 
 Power grid and clocks
@@ -735,8 +735,8 @@ tree's root, which also repeat its root wire from the west pin, and with delay b
 the gated branches (49 in all in run 69). The tree builder places them on estimated wires, so
 each routed repair round bypasses any of them whose every sink arrives later than 2.55 ns on
 the extracted routes, the insertion that the frozen design keeps for the kit update. In run 96
-that was one buffer, above channel 0's bucket capture registers, and clk_core's insertion
-came to 2.513 ns.
+that was one buffer, above channel 0's bucket capture registers. In run 107 it was none, and
+clk_core's insertion came to 2.503 ns.
 
 Scan and clock gating
 ---------------------
@@ -781,8 +781,16 @@ The new cells take the original's place and the free sites beside it, with every
 locked while they are legalized. Only the nets whose pins changed lose their wires; they are
 routed again by incremental global routing and detailed routing. The routed repair then runs
 twice on the updated kit's Liberty and extraction, the second time on the first round's
-extracted routes, followed by fill, extraction and GDS. The frozen design's routed repair
-also runs twice, since the first round's reroute can leave a slew or hold miss of its own.
+extracted routes. The frozen design's routed repair also runs twice, since the first round's
+reroute can leave a slew or hold miss of its own. Each round reads the routed nets' extracted
+parasitics and estimates from placement only the nets that it creates or reconnects. Nets that
+exceed the fanout limit of 8 only because antenna diodes are counted as loads are left to
+sign-off, which does not count the diodes. A round legalizes, routes and protects from antennas
+what it changed after it has timed it. Closing rounds therefore follow: each extracts the last
+layout and repairs it again only if it misses setup, hold, slew, capacitance or fanout at a
+repair corner. The third check only reads the layout. The first layout that meets every target,
+or the last one checked, goes on to fill, extraction and GDS, so the flow ends on a layout whose
+extracted timing it has read.
 It keeps the margin that the kit update needs. Setup is repaired at a third corner as well, the
 slow views on an extraction with Metal2 to Metal5 capacitance times 1.1, and every endpoint of a
 path through a cell that the update bans is repaired against 0.15 ns of extra setup uncertainty

@@ -100,3 +100,11 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 99,run 98,"full sign-off of the ECO in make signoff, --record",-0.108,-0.11,,0.081,0,0,1573083,25_macro_antennas.rst,"SIGNOFF FAIL sldc_enc_eco: 29 passed, slack failed at 1 of 24,431 endpoints (g_channel[3].u_bucket_manager.req_local[5], -0.108 ns); port-register skew 0.281 ns, clock pin slew 90.89 ps, worst SRAM output 52.8 fF, IR 0.655%, power 111.7 mW, frozen placement and equivalence pass, DRC 0, LVS clean"
 100,"run 96's final layout without its 2,960 SRAM diodes","make check-gds-antennas-fault: stricter antenna deck on the GDS, 4 threads",,,,,,,,25_macro_antennas.rst,"check fails as it must: 34 gates at or over 200 (17 history bank inputs), 24 over 220, worst 407 on Metal4 at hist_bank1"
 101,run 98,"signoff run --only slack of the ECO with its pending row",-0.108,-0.11,,0.081,,,,25_macro_antennas.rst,"SIGNOFF PARTIAL: slack OPEN, the failing item matched by the row sldc_enc_eco:slack:setup/func/slow_1p08V_125C"
+102,"run 98's first ECO repair round (7_2_repair, commit a8481e2)","second routed repair round of the ECO with placement estimates under the SPEF, then a closing round, scratch folder, 6 threads",0.196,0.00,,0.080,,,,26_closing_rounds.rst,"second round read req_local[5] at -0.330 ns on the estimate (-0.013 ns without), sized 3 cells; its routes extracted at +0.196 ns setup, +0.080 ns hold, no slew or capacitance pin; the closing round stopped (invalid command name ells_before) after its script was edited while it ran"
+103,run 96 (commit a8481e2),"make signoff from the routed layout: frozen first routed repair round",,,,,,,,26_closing_rounds.rst,"stopped: EST-0104 inconsistent parasitics state at global_route -start_incremental, the estimate having come before the scan_mode diodes were removed"
+104,run 96 (commit 8fff995),"make signoff from the routed layout: frozen first routed repair round",,,,,,,,26_closing_rounds.rst,"stopped: STA-0100 unsupported object type Port in drive_slow_nets, a port net being over the slew fraction on the estimates"
+105,run 96 (commit cef02ab),"make signoff from the routed layout: frozen first routed repair round",,,,,,,,26_closing_rounds.rst,"stopped by hand in the first round, to keep nets over the fanout limit only through antenna diodes out of repair_design"
+106,run 96 (commit 1ef6be8),"make signoff from the routed layout: frozen repair rounds",0.372,0.00,,0.049,,,,26_closing_rounds.rst,"stopped by hand in the second round, to read the margin corner for setup only; the first round extracted at +0.372 ns setup, +0.049 ns hold, 11 slew pins at slow, margin corner +0.097 ns with 16 slew pins"
+107,run 96 (commit 3670f5d),"make signoff from the routed layout: frozen repair rounds, closing round, fill, GDS, views, 8 threads",0.426,0.00,0.735,0.049,0,0,1567972,26_closing_rounds.rst,"sign-off figures (run 108), clk_fmt setup from the capacitance check's extraction; rounds changed 271 and 11 cells, the closing round found every target met and left 5_4_repair unchanged; 2,960 SRAM diodes; own checks: insertion 2.503 ns, kit margin 0 of 37,112 short, +0.165 ns with 10% more capacitance, GDS antennas no gate at or over 200, scan shift, four-state and outline pass, 267 density bins"
+108,run 107,"full sign-off in make signoff, --record",0.426,0.00,,0.049,0,0,1567972,26_closing_rounds.rst,"SIGNOFF PASS sldc_enc: 29 passed; port-register skew 0.241 ns, clock pin slew 87.64 ps, worst SRAM output 48.34 fF, IR 0.638% (7.65 mV), power 110.2 mW, DRC 0, LVS clean"
+110,run 109,"full sign-off of the ECO in make signoff, --record",0.185,0.00,,0.077,,,,26_closing_rounds.rst,"stopped in DRC: slack failed only on the pending row sldc_enc_eco:slack:setup/func/slow_1p08V_125C (nothing fails under it), every other check finished passed; the row was removed"

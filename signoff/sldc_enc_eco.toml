@@ -1256,6 +1256,5 @@ except = [
   "_212876_",
   "_214404_",
   "_215418_",
-  "_215830_",
-  "hold39619"
+  "_215830_"
 ]
