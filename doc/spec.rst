@@ -782,29 +782,35 @@ locked while they are legalized. Only the nets whose pins changed lose their wir
 routed again by incremental global routing and detailed routing. The routed repair then runs
 twice on the updated kit's Liberty and extraction, the second time on the first round's
 extracted routes. The frozen design's routed repair also runs twice, since the first round's
-reroute can leave a slew or hold miss of its own. Each round reads the routed nets' extracted
-parasitics and estimates from placement only the nets that it creates or reconnects. Nets that
-exceed the fanout limit of 8 only because antenna diodes are counted as loads are left to
-sign-off, which does not count the diodes. A round legalizes, routes and protects from antennas
-what it changed after it has timed it. Closing rounds therefore follow: each extracts the last
-layout and repairs it again only if it misses setup, hold, slew, capacitance or fanout at a
-repair corner. The third check only reads the layout. The first layout that meets every target,
-or the last one checked, goes on to fill, extraction and GDS, so the flow ends on a layout whose
-extracted timing it has read.
-It keeps the margin that the kit update needs. Setup is repaired at a third corner as well, the
-slow views on an extraction with Metal2 to Metal5 capacitance times 1.1, and every endpoint of a
-path through a cell that the update bans is repaired against 0.15 ns of extra setup uncertainty
-for each such cell on the path plus 5% of the path's net delay. That uncertainty exists only in
-the repair session. The ECO's own repair runs on the updated kit and needs neither.
-Each round reads the extracted load of every SRAM output and puts a ``sg13g2_buf_4`` beside each
-pin over 58 fF, so that the kit update's 10% stays inside the pin's 64 fF, and its hold repair
-keeps 0.3 ns of setup slack on every path it delays, as the global-route stage does. On the ECO's
+reroute can leave a slew or hold miss of its own. It keeps the margin that the kit update needs.
+Setup is repaired at a third corner as well, the slow views on an extraction with Metal2 to
+Metal5 capacitance times 1.1, and every endpoint of a path through a cell that the update bans
+is repaired against 0.15 ns of extra setup uncertainty for each such cell on the path plus 5%
+of the path's net delay. That uncertainty exists only in the repair session. The ECO's own
+repair runs on the updated kit and needs neither.
+
+Each round reads the routed nets' extracted parasitics and estimates from placement only the
+nets that it creates or reconnects. Nets that exceed the fanout limit of 8 only because antenna
+diodes are counted as loads are left to sign-off, which does not count the diodes. Each round
+reads the extracted load of every SRAM output and puts a ``sg13g2_buf_4`` beside each pin over
+58 fF, so that the kit update's 10% stays inside the pin's 64 fF, and its hold repair keeps
+0.3 ns of setup slack on every path it delays, as the global-route stage does. On the ECO's
 routes OpenROAD's ``repair_antennas`` stops with a crash, so after the replacement's routing
 and after each repair round the ECO places an ``sg13g2_antennanp`` beside every pin that
-``check_antennas`` reports and routes those nets again. The clock tree is the frozen layout's. Pins, outline, grid and the placement of every cell that the ECO does not
-replace or move are the frozen layout's, which the ECO's sign-off checks. ``make check-eco-rules`` proves each rule on the cell functions and checks that
-every cone was rewired by one of them, and the ECO's sign-off configuration proves the final
-netlist equal to the frozen one.
+``check_antennas`` reports and routes those nets again.
+
+A round legalizes, routes and protects from antennas what it changed after it has timed it.
+Closing rounds therefore follow: each extracts the last layout and repairs it again only if it
+misses setup, hold, slew, capacitance or fanout at the slow or fast corner, or setup or hold at
+the margin corner. The third check only reads the layout. The first layout that meets every
+target, or the last one checked, goes on to fill, extraction and GDS, so the flow ends on a
+layout whose extracted timing it has read.
+
+The clock tree is the frozen layout's. Pins, outline, grid and the placement of every cell that
+the ECO does not replace or move are the frozen layout's, which the ECO's sign-off checks.
+``make check-eco-rules`` proves each rule on the cell functions and checks that every cone was
+rewired by one of them, and the ECO's sign-off configuration proves the final netlist equal to
+the frozen one.
 
 Reference model
 ---------------

@@ -210,7 +210,8 @@ proc fanout_violators {corner} {
 }
 
 # List the targets that the extracted layout misses at each corner
-# The margin corner is there for the kit update's setup slack alone, so it is read for setup only.
+# The margin corner is there for the kit update's setup slack alone, so its slew, capacitance and
+# fanout are not read.
 proc extracted_misses {} {
   set misses {}
   foreach corner $::repair_corners {

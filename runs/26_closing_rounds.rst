@@ -24,7 +24,7 @@ repair_timing then sized ``_120817_`` from ``sg13g2_and3_1`` to ``sg13g2_and3_2`
 The fanout that repair_design saw was not real. The net of ``fanout39765`` drives five cells
 and four antenna diodes (``ANTENNA_116``, ``ANTENNA_126``, ``ANTENNA_127`` from the frozen
 layout and ``ANTENNA_7_3_repair_0_0``). OpenSTA counts each diode as a load, and sign-off does
-not (``fanout ... worst fanout39765/X 5 (at most 8)`` in run 99). So each of the ECO's routed
+not (``0 pins over; worst fanout39765/X 5 (at most 8)`` in run 99). So each of the ECO's routed
 rounds had put one more buffer in series there (``fanout39646``, then ``fanout39765``). The
 frozen layout of run 96 has two buffers in series after the inverter and +0.748 ns at this
 endpoint, and the ECO ended with four. On run 96's routed layout all five pins over the fanout
@@ -60,14 +60,15 @@ frozen flow and the ECO alike:
 - Closing rounds follow the two repair rounds (``5_5_repair``, on the ECO ``7_4_repair``).
   Each extracts the last layout and times it at the repair corners. A layout that meets setup,
   hold, slew, capacitance and fanout (diodes not counted) goes on to the fill unchanged.
-  Otherwise the round repairs it again, and the third check only reads it. The margin corner is
-  read for setup only.
+  Otherwise the round repairs it again, and the third check only reads it. At the margin corner
+  only setup and hold are read.
 
 On the first repair round's routes of run 98 (``7_2_repair``), the new estimate reads the path
 as it routes::
 
-    0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -0.330 | -5.6 | -0.6 | 3 | g_channel\[3\].u_bucket_manager.req_local\[5\]$_DFF_P_/D
-    final |  0 |  3 |  0 |  0 |  0 | +0.0% |  0.197 | -5.3 |  0.0 | 0 | g_array\[1\].u_compare_array.read_operand\[32\]$_DFF_P_/D
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.330 |       -5.6 |       -0.6 |      3 | g_channel\[3\].u_bucket_manager.req_local\[5\]$_DFF_P_/D
+           6* |       0 |       3 |        0 |      0 |     0 |    +0.0% |    0.197 |       -5.3 |        0.0 |      3 | g_array\[1\].u_compare_array.read_operand\[32\]$_DFF_P_/D
+        final |       0 |       3 |        0 |      0 |     0 |    +0.0% |    0.197 |       -5.3 |        0.0 |      0 | g_array\[1\].u_compare_array.read_operand\[32\]$_DFF_P_/D
 
 That round sized three cells, and its routes extracted at +0.196 ns of setup and +0.080 ns of
 hold with no slew or capacitance violator (run 102). The one fanout violator left was
@@ -95,9 +96,9 @@ stopped in ``drive_slow_nets``::
 
 since with the estimates a port net came over the slew fraction, and ``get_nets -of_objects``
 takes no port. Two more builds were stopped by hand, one to keep the diode fanout out of
-repair_design, and one to read the margin corner for setup only, since its slew (16 pins over
-after the first round) is not a target of the frozen layout and would have sent every closing
-round into another repair.
+repair_design, and one to leave the margin corner's slew out of the closing check, since it is
+not a target of the frozen layout (16 pins over after the first round) and would have sent every
+closing round into another repair.
 
 Results
 -------
@@ -121,9 +122,9 @@ The closing round read the second round's routes and left them as they were::
     route_repair: 5_4_repair meets every target on its extracted parasitics and goes on unchanged
 
 The ECO (run 109) started from the new frozen layout. Its replacement's routes extracted at
-+0.122 ns, its first round changed 9 cells of the start (99 buffers for slew with the raised
-capacitance, 9 port hold cells made plain buffers) and its second round one, to +0.149 ns
-extracted. The closing round then read +0.185 ns of setup and +0.078 ns of hold::
++0.122 ns. Its first round made 9 hold cells behind input ports plain buffers and inserted 99
+buffers for slew and capacitance on the raised wire capacitance, and its second round sized
+one cell, to +0.149 ns extracted. The closing round then read +0.185 ns of setup and +0.078 ns of hold::
 
     route_repair: 7_3_repair meets every target on its extracted parasitics and goes on unchanged
 
