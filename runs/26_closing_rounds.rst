@@ -140,26 +140,30 @@ row that the miss had left in ``signoff/pending``::
             fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row sldc_enc_eco:slack:setup/func/slow_1p08V_125C: remove the row
 
 The row was removed, run 110 was stopped in its DRC, and the ECO's sign-off ran again from the
-start (run 111). It had passed every check but DRC when this record was written.
+start (run 111)::
+
+    PASS  slack        39 of 39 items passed, 256 s
+    PASS  drc          3 of 3 items passed, 3936 s
+    SIGNOFF PASS sldc_enc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 ================================  ==================  ====================  ===============  =================
 figure                            run 96/97 (frozen)  run 107/108 (frozen)  run 98/99 (ECO)  run 109/111 (ECO)
 ================================  ==================  ====================  ===============  =================
 setup, func, slow                 +0.446 ns           +0.426 ns             -0.108 ns        +0.185 ns
 hold, fast                        +0.045 ns           +0.049 ns             +0.081 ns        +0.077 ns
-port-register skew, slow          0.239 ns            0.241 ns              0.281 ns         (run 111)
-clock pin slew, typical           87.64 ps            87.64 ps              90.89 ps         (run 111)
-worst SRAM output load            48.34 fF            48.34 fF              52.8 fF          (run 111)
-IR drop                           0.638%              0.638%                0.655%           (run 111)
-power, workload, typical          110.2 mW            110.2 mW              111.7 mW         (run 111)
-cell area                         1,568,280 um2       1,567,972 um2         1,573,083 um2    (run 111)
-utilization, routed               68.59%              68.59%                68.73%           (run 111)
+port-register skew, slow          0.239 ns            0.241 ns              0.281 ns         0.271 ns
+clock pin slew, typical           87.64 ps            87.64 ps              90.89 ps         90.91 ps
+worst SRAM output load            48.34 fF            48.34 fF              52.8 fF          52.8 fF
+IR drop                           0.638%              0.638%                0.655%           0.654%
+power, workload, typical          110.2 mW            110.2 mW              111.7 mW         111.7 mW
+cell area                         1,568,280 um2       1,567,972 um2         1,573,083 um2    1,572,606 um2
+utilization, routed               68.59%              68.59%                68.73%           68.72%
 clk_core insertion (own check)    2.513 ns            2.503 ns              2.594 ns         2.597 ns
 kit-update margin (own check)     0 of 37,191 short   0 of 37,112 short     not applicable   not applicable
 setup with 10% more capacitance   +0.188 ns           +0.165 ns             not applicable   not applicable
 GDS antenna gates at 200 or more  0                   0                     0                0
 density, bins over 70%            267                 267                   65 (spine)       65 (spine)
-DRC, LVS                          0, clean            0, clean              0, clean         (run 111), clean
+DRC, LVS                          0, clean            0, clean              0, clean         0, clean
 ================================  ==================  ====================  ===============  =================
 
 The worst path through each channel's ``read_select`` registers on the new layouts, read as in
@@ -186,12 +190,16 @@ beside the sign-off runs; the own checks then found their results in place. The 
 ``.ci/run`` from a clean clone of commit 1ef6be8 passed in 949 seconds beside run 107.
 The frozen repair rounds took 32 and 28 minutes with their extractions, the closing round 5
 minutes, and the frozen GDS and views were ready 71 minutes after the start. The ECO took 76
-minutes from the frozen views to its own, and the frozen sign-off 70 minutes beside it.
-
+minutes from the frozen views to its own, and the frozen sign-off 70 minutes beside it. Run
+111 was started by hand after the row's removal, as ``signoff run signoff/sldc_enc_eco.toml
+--record --out build/signoff/sldc_enc_eco``, beside the ECO's own checks of ``make signoff``,
+and took 70 minutes. CI from a clean clone of commit 1b8a907 passed in 1,027 seconds beside it.
 
 What was not checked
 --------------------
 
+Neither build needed a closing round that repairs, so that branch of the closing stage, and its
+last round that only reads, ran only in the scratch run 102, which stopped before its routes.
 The global-route stage's repair_design was not changed. On run 96's clock tree database it
 sees one net over the fanout limit only through an SRAM diode, which it buffers. Changing it
 would rebuild every stage from the global route. The five ``sg13g2_buf_1`` placement buffers

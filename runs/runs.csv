@@ -107,4 +107,6 @@ run,netlist,stage_reached,setup_wns_clk_core_ns,setup_tns_clk_core_ns,setup_wns_
 106,run 96 (commit 1ef6be8),"make signoff from the routed layout: frozen repair rounds",0.372,0.00,,0.049,,,,26_closing_rounds.rst,"stopped by hand in the second round, to read the margin corner for setup only; the first round extracted at +0.372 ns setup, +0.049 ns hold, 11 slew pins at slow, margin corner +0.097 ns with 16 slew pins"
 107,run 96 (commit 3670f5d),"make signoff from the routed layout: frozen repair rounds, closing round, fill, GDS, views, 8 threads",0.426,0.00,0.735,0.049,0,0,1567972,26_closing_rounds.rst,"sign-off figures (run 108), clk_fmt setup from the capacitance check's extraction; rounds changed 271 and 11 cells, the closing round found every target met and left 5_4_repair unchanged; 2,960 SRAM diodes; own checks: insertion 2.503 ns, kit margin 0 of 37,112 short, +0.165 ns with 10% more capacitance, GDS antennas no gate at or over 200, scan shift, four-state and outline pass, 267 density bins"
 108,run 107,"full sign-off in make signoff, --record",0.426,0.00,,0.049,0,0,1567972,26_closing_rounds.rst,"SIGNOFF PASS sldc_enc: 29 passed; port-register skew 0.241 ns, clock pin slew 87.64 ps, worst SRAM output 48.34 fF, IR 0.638% (7.65 mV), power 110.2 mW, DRC 0, LVS clean"
+109,run 107 (commit 3670f5d),"ECO in make signoff: replacement, antenna sessions, two routed repair rounds and a closing round on the updated kit, fill, GDS, views",0.185,0.00,,0.077,0,0,1572606,26_closing_rounds.rst,"sign-off figures (run 111); replacement routes +0.122 ns, first round 9 port hold cells made buffers and 99 buffers inserted, second round 1 cell sized (+0.149 ns), closing round +0.185 ns and unchanged; 1,211 replaced; own checks: rules, kit update, banned 0, scan shift, insertion 2.597 ns and GDS antennas (no gate at or over 200) pass, 65 spine density bins fail"
 110,run 109,"full sign-off of the ECO in make signoff, --record",0.185,0.00,,0.077,,,,26_closing_rounds.rst,"stopped in DRC: slack failed only on the pending row sldc_enc_eco:slack:setup/func/slow_1p08V_125C (nothing fails under it), every other check finished passed; the row was removed"
+111,run 109,"full sign-off of the ECO, --record, by hand after the pending row's removal",0.185,0.00,,0.077,0,0,1572606,26_closing_rounds.rst,"SIGNOFF PASS sldc_enc_eco: 30 passed; port-register skew 0.271 ns, clock pin slew 90.91 ps, worst SRAM output 52.8 fF, IR 0.654% (7.84 mV), power 111.7 mW, frozen placement and equivalence pass, DRC 0, LVS clean"

@@ -21,14 +21,15 @@ Metal5 and TopMetal1 grid.
 The figures below come from commit 3670f5d, built by `make signoff` (runs 107 to 111). The
 build folder held run 96's stages of commit 2ddd776, whose inputs up to detailed routing are
 unchanged, so the build reran every stage from the routed repair on
-(`runs/26_closing_rounds.rst`). It gave SIGNOFF PASS with 29 checks for
-the frozen design (run 108) and the ECO's full sign-off (run 111) had passed every check but DRC, which was still running, when this was written. The ECO's setup, which missed by 0.108 ns in run 99, passes with +0.185 ns. The project's own checks of both layouts
-pass except local density, which stands in `signoff/pending` with its figures, so the design is
-not signed off. The plan's density target is missed after the attempts recorded in
-`runs/21_kit_margin.rst` and `runs/23_density_trials.rst`. Antenna ratios at the SRAM pins are
-judged by the project's own `make check-gds-antennas`, since the sign-off command's antenna
-check cannot see the wire and gates inside a macro; that item stands in `signoff/pending` as a
-limit of the command (`runs/25_macro_antennas.rst`).
+(`runs/26_closing_rounds.rst`). It gave SIGNOFF PASS with 29 checks for the frozen design (run
+108) and SIGNOFF PASS with 30 checks for its ECO (run 111). The ECO's setup, which missed by
+0.108 ns in run 99, is +0.185 ns. The project's own checks of both layouts pass except local
+density, which stands in `signoff/pending` with its figures, so the design is not signed off.
+The plan's density target is missed after the attempts recorded in `runs/21_kit_margin.rst` and
+`runs/23_density_trials.rst`. Antenna ratios at the SRAM pins are judged by the project's own
+`make check-gds-antennas`, since the sign-off command's antenna check cannot see the wire and
+gates inside a macro; that item stands in `signoff/pending` as a limit of the command
+(`runs/25_macro_antennas.rst`).
 
 Release 1.1 is commit 7081f09 (runs 83 to 95), and release 1.0 is commit aadf786. The layout
 of release 1.1 breaks the antenna rule at four SRAM address inputs once the macros' own wire
@@ -43,10 +44,11 @@ frozen at commit 6a72816 and changed after that only where an rtl check gave the
 The frozen design meets every sign-off check: setup and hold at every corner and mode, port
 budgets and port-register skew, slew, capacitance and fanout, clock pin slew, the rtl check,
 equivalence, crossings, IR drop, power, DRC and LVS, with bench, coverage and mutants passing.
-Its own scan shift, four-state, outline, insertion-delay, kit-update margin, raised
-capacitance and GDS antenna checks pass, and it misses the local density. The ECO leaves no
-banned cell, is proved equal to the frozen netlist, keeps the frozen pins, outline and
-placement outside the cells it replaced, and meets every sign-off check that run 111 had finished, insertion (2.597 ns against 2.7 ns) and the GDS antenna check. It misses the spine density, which follows the frozen layout.
+Its own scan shift, four-state, outline, insertion-delay, kit-update margin, raised capacitance
+and GDS antenna checks pass, and it misses the local density. The ECO leaves no banned cell, is
+proved equal to the frozen netlist, keeps the frozen pins, outline and placement outside the
+cells it replaced, and meets every sign-off check, insertion (2.597 ns against 2.7 ns) and the
+GDS antenna check. It misses the spine density, which follows the frozen layout.
 
 | Target | Specification | Frozen design (runs 107, 108) | ECO (runs 109, 111) |
 |---|---|---|---|
@@ -55,12 +57,12 @@ placement outside the cells it replaced, and meets every sign-off check that run
 | Setup, func, slow corner | at least 0 | +0.426 ns | +0.185 ns |
 | Hold, func and shift, every corner | at least 0 | +0.049 ns at the fast corner | +0.077 ns at the fast corner |
 | Output hold and port budgets | met | met | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (worst SRAM output 48.34 fF of 64 fF) | met |
-| Clock pin slew, typical corner | at most 150 ps | 87.64 ps | met |
-| Port-register skew | within 0.5 ns of the mean | 0.241 ns, slow corner | met, slow corner |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (worst SRAM output 48.34 fF of 64 fF) | met (worst SRAM output 52.8 fF) |
+| Clock pin slew, typical corner | at most 150 ps | 87.64 ps | 90.91 ps |
+| Port-register skew | within 0.5 ns of the mean | 0.241 ns, slow corner | 0.271 ns, slow corner |
 | Insertion delay, slow corner, late with OCV | at most 2.7 ns (2.55 ns planned for the frozen design) | clk_core 2.503 ns, clk_fmt 0.847 ns | clk_core 2.597 ns, clk_fmt 0.869 ns |
-| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.638% (7.65 mV) | met |
-| Power, workload at 133 MHz, typical corner | | 110.2 mW | not yet read (run 111) |
+| Static IR drop, fed at both ends of every TopMetal1 strap | at most 3% per rail | 0.638% (7.65 mV) | 0.654% (7.84 mV) |
+| Power, workload at 133 MHz, typical corner | | 110.2 mW | 111.7 mW |
 | rtl check against the RTL | pass | met | met |
 | Equivalence | final netlist equal to the synthesized one (frozen) or the frozen one (ECO) | met | met, against run 107's netlist |
 | Banned cells (XOR2, XNOR2, MUX4) | none in the ECO | 1,211 | 0 |
@@ -69,9 +71,9 @@ placement outside the cells it replaced, and meets every sign-off check that run
 | Antenna ratio in the GDS, SRAM wire and gates included | below 200, cumulative metal area over gate area | no gate at or over 200 | no gate at or over 200 |
 | Local density, spine and around banned cells | under 70% | 267 bins of 50 um over (missed) | 65 spine bins over (missed) |
 | Cell count, depth 8 | about 31,000 (plan) | 57,869 logic cells at synthesis (11,911 flops) | |
-| Utilization | 52% at start | 51.81% at start, 68.59% routed | not yet read (run 111), routed |
+| Utilization | 52% at start | 51.81% at start, 68.59% routed | 68.72% routed |
 | Outline | 1.5:1 rectangle | 2,275.68 x 1,523.34 um, aspect 1.494 | same (frozen) |
-| DRC | no marker | 0 markers, main and extra rules (density not checked) | running in run 111 |
+| DRC | no marker | 0 markers, main and extra rules (density not checked) | 0 markers, main and extra rules (density not checked) |
 | LVS | clean | clean | clean |
 | Scan shift through all eight chains | every flop | passes, 11,911 flops | passes |
 | Four-state simulation, no unknown control output after reset | none | passes on the RTL and the synthesized netlist | not run |
@@ -121,7 +123,8 @@ bash .ci/run
 This runs `make test`: the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow through placement, `signoff run --early` on the placed database, and the floorplan
 and scan target check. From a clean clone with an empty build folder and an empty home folder
-it passed in 949 seconds (16 minutes) at commit 1ef6be8, beside other runs. `make signoff` builds
+it passed in 949 seconds (16 minutes) at commit 1ef6be8 and in 1,027 seconds at commit 1b8a907,
+beside other runs. `make signoff` builds
 every stage of the frozen design to GDS and views, then runs two branches side by side: the
 frozen design's sign-off with `--record` and its own checks, and the ECO on the frozen layout
 (`make eco`) with its views, its sign-off (`signoff/sldc_enc_eco.toml`, `--record`) and its own
